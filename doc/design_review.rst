@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan of the ``mmcs`` block was reviewed before design work by reviewers
+who had no part in it. They worked concrete cases through the plan and
+reported only faults that they could show. Each finding below gives the case
+that fails, its severity, the change made to the plan and the test or run that
+covers it. Bench runs are named by their test (``test=codes``), model tests by
+their unittest names in ``model/test_mmcs_model.py``, and sign-off checks by
+their names.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Code 10 with ``t_a = 0`` and ``t_b = 1024`` has ``w = 0.25`` and
+       ``D = 0.75``. With ``i0 = 0``, ``s = 1`` and ``kC = 1`` the inserted
+       time carries a charge of 0.46875, but the plan formed
+       ``i_mid * D * kC`` and wrote 0.40625 into the bank, where the error
+       stays. Code 10 with ``t_a = t_b`` gave no charge although the
+       submodule is inserted for the whole step.
+     - serious
+     - The second multiply takes ``wk = RNE(w * kC)`` from the interval
+       width. The duty is used only for ``v_ins``.
+     - ``test=codes`` (code 10 at ``t_a = t_b``, at ``t_a = 0, t_b = 4095``
+       and random code 10 words), ``test=vectors``,
+       ``Codes.test_code10_quarter_interval_uses_width``,
+       ``Codes.test_code10_equal_stamps_inserts_whole_step``,
+       ``Codes.test_whole_step_stamps``
+   * - R2
+     - At full rate word 32, the first of arm 1, reaches the ``i_mid`` stage
+       at cycle 34 and case select at about cycle 39. A next-arm bus that
+       moved to arm 2 when arm 1 started gave arm 1 the values of arm 2. A
+       bus that moved at the arm close gave arm 0 of the next step the values
+       of arm 1.
+     - serious
+     - The bus moves to arm k+2 only after the first word of arm k+1 has left
+       case select, holds arm 0 through the idle gap and has its own enable.
+     - ``test=arms`` (different ``i0``, ``s`` and ``kC`` in every arm, at full
+       rate and with bubbles at arm boundaries), ``test=bubbles``
+   * - R3
+     - With ``m = 0.5``, ``s = 1`` LSB and ``i0 = 1`` LSB the result is
+       ``1 + RNE(0.5) = 1``. Adding ``i0`` inside the multiplier tree and
+       rounding once gives ``RNE(1.5) = 2``. About 0.04% of random events
+       meet such a tie.
+     - serious
+     - The order is ``i0 + RNE(m * s)``. A tree that adds ``i0`` breaks the
+       tie on the parity of the product alone.
+     - ``test=codes`` (exact ties with odd and even ``i0``),
+       ``Ties.test_tie_with_odd_start_current``,
+       ``Ties.test_tie_with_even_start_current``,
+       ``Ties.test_tie_rounding_up_on_odd_product``
+   * - R4
+     - With writes only on the odd phase, 128 cycles clear 64 words. Words 64
+       to 95 (arms 4 and 5) keep their power-up contents, which spread X
+       through ``v_arm`` and the arm table in simulation and start the
+       silicon from random voltages.
+     - serious
+     - The clear writes on every cycle with the phase suspended and takes 128
+       cycles. Intake and the register acknowledge are held off until it
+       ends.
+     - ``test=resets`` (after each core reset a step with every duty 0
+       returns ``vi_vcap = 0`` for all 192 submodules of every lane, and both
+       ports are used in the first cycle after the clear), the four-state
+       reset simulation
+   * - R5
+     - ``kC`` of arm 0 is written at cycle 100 of step n, after arm 0 closed
+       at about cycle 53. In step n+1 code 01 used the new ``kC`` while codes
+       10 and 11 used ``q_full`` from the old one, so equal inserted times
+       gave charges in the ratio of the two scales.
+     - serious
+     - The arm table copies ``R``, ``kL`` and ``kC`` at the arm's close and
+       recomputes ``q_full``, ``charging`` and ``Ri0`` from that copy. A write
+       takes effect from the step after its arm's next close.
+     - ``test=registers`` (writes to each scale at several cycles in
+       mid-stream),
+       ``Snapshot.test_scale_write_after_close_waits_for_next_close``,
+       ``Snapshot.test_write_at_close_edge_is_in_snapshot``
+   * - R6
+     - At power-up no arm closes and no register is written during reset, so
+       the gated clocks of the arm table and the register bank never pulse.
+       Those flops never take their synchronous reset, and ``i0 = X`` reaches
+       every lane in the first step.
+     - serious
+     - Every clock gate's enable includes the synchronized reset of its
+       domain.
+     - the four-state reset simulation, ``test=resets`` from a random start
+       state, ``gatesim``
+   * - R7
+     - The core acknowledges a read at 0 ns, the ``cfg_clk`` synchronizer
+       captures it at 2 ns and ``rst_n`` falls at 3 ns. ``reg_ack`` still
+       rises at 12 ns, with ``reg_rdata = 0``, while the core is in reset.
+     - serious
+     - The acknowledge path and ``reg_ack`` reset on either reset. Read data
+       is captured in a ``cfg_clk`` register on the synchronized acknowledge,
+       and the core's read holding register has no reset.
+     - ``test=resets`` (``rst_n`` asserted in each cycle of a read and of a
+       write, no acknowledge while the core is in reset or clearing, and the
+       request completed afterwards)
+   * - R8
+     - ``cfg_rst_n`` is held for five cycles while ``reg_req`` stays high
+       with a write. The core carries out the write, and ``reg_ack`` rises
+       two cycles after the release for a write made during the reset.
+     - minor
+     - ``cfg_rst_n`` is synchronized into the core, which ignores requests
+       and clears its request synchronizer while it sees the reset.
+     - ``test=resets`` (``cfg_rst_n`` during a pending write and in each
+       cycle of a transfer)
+   * - R9
+     - The plan sampled ``reg_addr`` and ``reg_wdata`` in the core domain.
+       With 4.0 ns of input delay on the 10 ns ``cfg_clk``, the nearest core
+       edge leaves about -3.15 ns of slack, and ``reg_rdata`` from core
+       registers about -3.45 ns. Declaring the clocks asynchronous instead
+       leaves 77 pins unbounded.
+     - serious
+     - Every register-port pin meets a ``cfg_clk`` register. Only the request
+       and the acknowledge cross through synchronizers. The held buses cross
+       as qualified data under a bounded maximum delay with a written reason.
+     - ``slack`` in mode ``func`` on the ``reg_*`` budgets, ``constrained``,
+       ``crossings``
+
+Review of the revised plan
+--------------------------
+
+The plan was reviewed again after the fixes above changed its resets and its
+network link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The resets asserted asynchronously but fed flops with a synchronous
+       reset. A reset that falls close to a clock edge is seen by some bits
+       of a register and missed by others, so a counter, a state register or
+       a write in flight is left partly reset.
+     - serious
+     - Both the assertion and the release of each reset pass through the
+       two-flop synchronizer of its domain before any synchronous-reset flop
+       or clock-gate enable. The minimum reset length of 40 ns lets both
+       synchronizers of either domain see it.
+     - ``test=resets``, ``crossings``
+   * - 2
+     - No rule said which step a terminal voltage belongs to. A word
+       registered in the cycle of the step strobe could be used in either
+       step, so the model and the RTL could differ by one step of ``v_term``
+       on that arm.
+     - serious
+     - Words go into a pending set, which the step strobe copies into the
+       active set used by every arm of that step. A word registered in the
+       strobe's cycle or later belongs to the next step.
+     - ``test=registers``,
+       ``TerminalVoltage.test_word_before_strobe_belongs_to_step``,
+       ``TerminalVoltage.test_word_in_strobe_cycle_belongs_to_next_step``,
+       ``TerminalVoltage.test_word_during_step_waits``,
+       ``TerminalVoltage.test_strobe_before_last_close_keeps_step_set``

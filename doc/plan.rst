@@ -1,0 +1,364 @@
+mmcs block specification
+========================
+
+The ``mmcs`` block is the switching-function solver for one converter station
+of the HVDC valve-control test simulator. Every 250 ns solver step it takes
+the gate state and switching times of all submodules, updates each capacitor
+voltage, sums the inserted voltage of each arm and predicts each arm current
+for the next step. The converter has six arms of ``32 * LANES`` submodules.
+The block is one flat level, closed in ASAP7 at 1.0 GHz, with ``LANES = 6``
+interpolation lanes, one 128x64 single-port SRAM per lane and a shared arm
+stage.
+
+The ports and registers are listed in the mmcs interface specification.
+This document gives the function, the number formats,
+the timing of the pipeline, resets, error handling, the floorplan and the
+clocking.
+
+Sizes
+-----
+
+============================== ================ ==================================
+Quantity                       Value            Derivation
+============================== ================ ==================================
+Core clock                     1.0 GHz          250 times the 4 MHz step rate
+Step                           250 cycles       nominal spacing of step strobes
+Lanes ``L``                    6                parameter ``LANES``
+Arms                           6
+Submodules per arm             192              32 x ``L``
+Words per step                 192              ``L`` submodules per word
+Idle cycles per step           58               250 - 192, pipelines drain here
+State bank words used          96 of 128        two submodules per 64-bit word
+Arm latency                    22 cycles        limit 23, one cycle spare
+Reset to ready                 at most 134      3 (synchronizer) + 128 (clear) + 3
+============================== ================ ==================================
+
+Normal operation
+----------------
+
+Event order
+~~~~~~~~~~~
+
+A step is a sequence of 192 valid words on ``vi_event``. The first word of a
+step carries ``vi_step = 1``. Words may be separated by any number of bubble
+cycles (``vi_event_valid = 0``). ``vi_step`` is ignored in a cycle without
+``vi_event_valid``.
+
+The n-th valid word of a step (n = 0 to 191) holds, in lane slice l, the event
+of submodule ``l + L*(n mod 32)`` of arm ``n / 32`` (integer division). Arm k
+therefore streams in words ``32k`` to ``32k + 31``. Word ``32k`` is the first
+word of arm k and word ``32k + 31`` its last word.
+
+Lane slice l occupies ``vi_event[26*l + 25 : 26*l]``:
+
+============ =========== =========================================
+Bits         Field       Meaning
+============ =========== =========================================
+25:24        ``code``    gate code
+23:12        ``t_b``     second timestamp, unsigned, value/4096 of the step
+11:0         ``t_a``     first timestamp, unsigned, value/4096 of the step
+============ =========== =========================================
+
+Lane l processes the submodules of its own sequence in word order, so that
+its n-th event of the step is the n-th submodule of its sequence. It keeps
+submodules ``2j`` and ``2j + 1`` of its sequence in word ``j`` of its state
+bank (j = 0 to 95).
+
+Gate codes and intervals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each event reduces to one interval ``[a, b]`` of the step, in units of 1/4096
+of the step. The interval is formed from the timestamps as follows.
+
+* The end point ``b`` is ``t_b``, except that ``t_b = 4095`` stands for the end
+  of the step, ``b = 4096``.
+* The start point ``a`` is ``t_a``.
+* If ``t_a > b`` the two points are exchanged, so that ``a <= b`` always
+  holds, and the word sets status bit ``ORDER``. With ``t_b = 4095`` this can
+  not happen.
+
+The width is ``w = b - a`` (0 to 4096, value/4096) and the midpoint is
+``m = (a + b) / 2``, held exactly as ``m2 = a + b`` (0 to 8192, value/8192).
+
+============ ================================== =================== ==============
+Code         Meaning                            Charge ``dV``       Duty ``D``
+============ ================================== =================== ==============
+00           bypassed all step                  0                   0
+01           inserted from ``a`` to ``b``       ``P``               ``w``
+10           bypassed from ``a`` to ``b``,      ``q_full - P``      ``4096 - w``
+             inserted otherwise
+11           blocked                            ``q_full`` if       4096 if
+                                                ``charging``,       ``charging``,
+                                                else 0              else 0
+============ ================================== =================== ==============
+
+``P`` is the charge over the interval (below). The timestamps are ignored for
+codes 00 and 11. Switching once in a step is expressed with a step boundary as
+one end: inserted from ``t_a`` to the end of the step is code 01 with
+``t_b = 4095``, and inserted from the start of the step to ``t_b`` is code 01
+with ``t_a = 0``. The same holds for code 10. Code 01 with ``a = b`` inserts
+nothing and code 10 with ``a = b`` inserts for the whole step. No 2-bit code is
+invalid.
+
+Number formats
+~~~~~~~~~~~~~~
+
+``RNE(x / 2^k)`` is the integer nearest to ``x / 2^k``, with ties to the even
+integer. ``SAT`` clamps to the range of the named format. ``U`` is unsigned and
+``S`` two's complement, with the width in bits. Every quantity is an integer
+in the unit of its format.
+
+================ ======= ====================================================
+Quantity         Format  Unit
+================ ======= ====================================================
+``t_a``, ``t_b`` U12     1/4096 of the step
+``w``, ``D``     U13     1/4096 of the step (0 to 4096)
+``m2``           U14     1/8192 of the step (0 to 8192)
+``Vc``           U24     submodule voltage LSB, ``LSB_V``
+``i0``, ``s``    S18     arm current LSB, ``LSB_I``; ``s`` is the current
+                         change over one step
+``kC``           U18     step/C, ``2^-20 LSB_V`` per ``LSB_I`` over one step
+``wk``           U18     same unit as ``kC``
+``P``, ``dV``    S18     ``LSB_V``
+``q_full``       S18     ``LSB_V``
+``v_ins``        U24     ``LSB_V``
+``v_arm``        U24     ``256 LSB_V``
+``v_term``       U24     ``256 LSB_V``
+``R``            U18     ``2^-12 * 256 LSB_V`` per ``LSB_I``
+``R*i0``         S24     ``256 LSB_V``
+``e``            S26     ``256 LSB_V``
+``kL``           U18     step/L, ``2^-24 LSB_I`` per ``256 LSB_V``
+``di``           S18     ``LSB_I``
+================ ======= ====================================================
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+For each event the lane computes, in this order:
+
+1. ``i_mid = SAT_S18(i0 + RNE(m2 * s / 2^13))``
+2. ``wk = RNE(w * kC / 2^12)``, which never exceeds ``kC``
+3. ``P = SAT_S18(RNE(i_mid * wk / 2^20))``
+4. ``dV`` by the code, as in the table above, with
+   ``SAT_S18(q_full - P)`` for code 10
+5. ``Vc_new = SAT_U24(Vc + dV)`` and
+   ``Vc_mid = SAT_U24(Vc + RNE(dV / 2))``
+6. ``v_ins = RNE(Vc_mid * D / 2^12)``, which never exceeds ``Vc_mid``
+
+``Vc`` is the submodule's voltage as held in the state bank. ``Vc_new`` is
+written back and leaves on ``vi_vcap``. ``v_ins`` goes to the arm summer. The
+multiplier of step 1 may add ``i0`` inside its tree, but it must round on the
+product alone, so that the result equals ``i0 + RNE(m2 * s / 2^13)`` exactly.
+A tie of the product is broken by the parity of the product's own bit 13,
+never by the parity of the sum with ``i0``.
+
+The arm values ``i0``, ``s``, ``kC``, ``q_full`` and ``charging`` are those of
+the event's arm, from the arm table's snapshot for the step.
+
+Arm voltage and current prediction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arm voltage is ``v_arm = SAT_U24(RNE(sum / 2^8))``, where ``sum`` is the
+sum of the arm's 192 ``v_ins`` values (at most 32 bits). At the arm's close the
+arm stage computes
+
+* ``e = v_term - v_arm - Ri0``
+* ``di = SAT_S18(RNE(kL * e / 2^24))``
+* ``i_next = SAT_S18(i0 + di)``
+
+with ``v_term`` the arm's terminal voltage for the step (see Terminal
+voltages), and ``Ri0``, ``kL`` and ``i0`` from the arm table. The block sends
+``v_arm`` on ``ns_arm_voltage`` and ``i_next`` on ``ns_arm_current``, one arm
+per ``ns_arm_valid`` cycle, arms in order 0 to 5.
+
+Arm table and snapshot rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arm table holds for each arm ``i0``, ``s``, ``kC``, ``R``, ``kL``,
+``q_full``, ``charging`` and ``Ri0``. At the close of arm k the table takes
+
+* ``i0 = i_next`` and ``s = di``
+* ``R``, ``kL`` and ``kC`` copied from the register bank (the snapshot)
+* ``q_full = SAT_S18(RNE(kC * (2*i0 + s) / 2^21))``, with the new values
+* ``charging = (2*i0 + s > 0)``, with the new values
+* ``Ri0 = SAT_S24(RNE(R * i0 / 2^12))``, with the new values
+
+Every value an arm uses in one step therefore comes from one snapshot. The
+snapshot is taken from the register bank as it stands after the clock edge
+that registers the arm's ``ns_arm_valid`` (cycle 22 of the latency table). A
+register write that reaches the core register bank at or before that edge is
+in the snapshot. A write therefore takes effect from the step after its arm's
+next close. After core reset every table entry is zero.
+
+Terminal voltages
+~~~~~~~~~~~~~~~~~
+
+The network solver sends each arm's terminal voltage as one word on
+``ns_vterm`` with the arm number on ``ns_vterm_arm`` and ``ns_vterm_valid``.
+Words go into a pending set of six registers. When the first word of a step
+(the one with ``vi_step``) is registered at intake, the whole pending set is
+copied into the active set, and all arms of that step use the active set. A
+terminal-voltage word registered at the port in an earlier cycle than the step
+strobe word belongs to that step. One registered in the same cycle as the
+strobe or later belongs to the following step. Arm numbers 6 and 7 are
+ignored. The pending and active sets reset to zero on core reset.
+
+With no bubbles, arm 5's outputs leave at cycle 213 of a step, so the solver
+has the rest of that step (37 cycles) plus any idle time before the next
+strobe to answer. A set completed after the next strobe applies to the step
+after that.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the cycle in which the intake register holds the arm's last event
+word. The latency table gives the cycle at whose end each stage's result is
+registered.
+
+======================================================== ====== ============
+Stage                                                    Cycles Ends at
+======================================================== ====== ============
+intake register, lane slice                              1      0
+decode ``a``, ``b``, ``w``, ``m2``, ``D``, case           1      1
+``i_mid`` (multiply, ``i0`` added, round, saturate);      3      4
+``wk`` in parallel
+``P = i_mid * wk``, round, saturate, case select         3      7
+``Vc_new``, ``Vc_mid``                                   1      8
+``Vc_mid * D``, round                                    3      11
+lane output register toward the summer                   1      12
+summer across lanes (compress, add)                      2      14
+arm accumulate, scale, round, saturate                   2      16
+``e = v_term - v_arm - Ri0``                              1      17
+``kL * e``, round, saturate                              3      20
+``i0 + di``, saturate                                    1      21
+output register ``ns_arm_*``                             1      22
+======================================================== ====== ============
+
+The arm latency is 22 cycles: ``ns_arm_valid`` for arm k is registered at the
+end of cycle 22, counted from cycle 0 above. In terms of clock edges, if the
+block registers the arm's last word at edge ``E`` then it registers the arm's
+outputs at edge ``E + 22``, and a downstream register captures them at edge
+``E + 23``. The testbench prints ``FIGURE arm_latency_cycles N`` with
+``N = E_out - E`` measured this way, and the specification's limit is 23.
+
+``Vc_new`` of an event is registered on ``vi_vcap`` at the end of cycle 9
+after its intake cycle, in event order, one lane slice per lane:
+``vi_vcap[24*l + 23 : 24*l]`` carries lane l's submodule and ``vi_vcap_valid``
+marks the cycle.
+
+The stream of one step, 192 words, takes 192 cycles without bubbles. The
+testbench prints ``FIGURE stream_cycles N`` with ``N`` the number of clock
+edges from the edge that registers a step's first word to the edge that
+registers its last word, plus one, in the sustained workload without bubbles.
+The specification's limit is 192.
+
+Next-arm bus
+~~~~~~~~~~~~
+
+Each lane keeps its own copy of the values of the arm it is processing and
+loads it from the next-arm bus when the first word of an arm reaches the
+stage that uses the value: ``s`` and ``kC`` at decode (cycle 1), ``i0`` when
+it enters the first multiplier (cycle 2), ``q_full`` and ``charging`` at case
+select (cycle 7). The bus carries the table entry of the next arm to be
+loaded. It moves from arm k+1 to arm k+2 only after the first word of arm
+k+1 has left case select, and after arm 5 it holds arm 0 of the next step
+through the idle gap. The bus register has its own enable, apart from the arm
+stage's clock gate.
+
+State banks
+~~~~~~~~~~~
+
+Each lane's bank is one ``fakeram7_128x64``. Word ``j`` holds submodule
+``2j`` in bits 31:0 and submodule ``2j + 1`` in bits 63:32. Each half holds
+``Vc`` in bits 23:0 and state bits in 31:24:
+
+====== ==============================================
+Bits   State
+====== ==============================================
+25:24  gate code of the last update
+26     ``Vc_new`` saturated at full scale
+27     ``Vc_new`` saturated at zero
+31:28  zero
+====== ==============================================
+
+The port alternates on a free-running phase, reads on even cycles and writes
+on odd cycles. An even event word reads its bank word at the next read phase,
+and both halves are written back together once the odd event's ``Vc_new`` is
+known. A read waits at most one cycle for its phase and a write at most one,
+so bubbles never make the two collide. Address, write enable and chip enable
+are registered in each lane beside its SRAM.
+
+Clocks and resets
+-----------------
+
+========== ========== =============================== =======================
+Clock      Port       Period                          Uncertainty setup/hold
+========== ========== =============================== =======================
+``clk``    ``clk``    1.0 ns (func), 10 ns (shift)    30 ps / 10 ps
+``cfg_clk````cfg_clk``10 ns                           300 ps / 10 ps
+========== ========== =============================== =======================
+
+The two clocks are asynchronous. The register bank sits in the core domain
+and the register-port pins meet ``cfg_clk`` registers only. The request and
+the acknowledge cross through two-flop synchronizers. The held address, write
+data and read data cross as qualified data, stable while the synchronized
+level that qualifies them is set.
+
+Both resets are active low. Each reset, assertion as well as release, passes
+through a two-flop synchronizer in its own domain before it reaches any
+synchronous-reset flop or clock-gate enable, so no flop sees a reset edge that
+a clock did not launch. Each reset is also synchronized into the other domain.
+Every clock gate is enabled while its domain is in reset, so flops behind it
+take their reset values.
+
+================== ============================================================
+Reset              Effect
+================== ============================================================
+``rst_n``          The whole core domain: lanes, sequencer, arm table, register
+                   bank (scales to zero, status cleared), terminal voltages.
+                   In the ``cfg_clk`` domain the acknowledge path and
+                   ``reg_ack`` are cleared, so a transfer in flight is
+                   cancelled and the request stays pending.
+``cfg_rst_n``      The ``cfg_clk`` side of the register port. The core ignores
+                   requests and clears its request synchronizer while it sees
+                   this reset. Core state, scales and status are kept.
+================== ============================================================
+
+Each reset must be held low for at least 40 ns (40 ``clk`` cycles and four
+``cfg_clk`` cycles), with both clocks running, so that both synchronizers of
+either domain see it. The two may overlap in any way.
+
+After ``rst_n`` is released the core clears all 128 words of every state bank,
+writing on every cycle with the phase suspended, which takes 128 cycles.
+Intake and the register acknowledge are held off until the clear ends. The
+block is ready at most 134 ``clk`` cycles after the first ``clk`` edge at which
+``rst_n`` is seen high, and status bit ``READY`` then reads one. Words
+presented before that are ignored and not counted.
+
+Error cases
+-----------
+
+=============================== ================================================
+Case                            Behaviour
+=============================== ================================================
+bubble                          no effect, the word order is kept
+step strobe early               a word with ``vi_step`` when the previous step
+                                has fewer than 192 words restarts the step at
+                                word 0 and sets ``STEP_EARLY``. The cut arm
+                                never closes and its table entry is kept. Its
+                                words already taken are processed and written
+                                back with the values the lanes loaded.
+step strobe missing or late     a valid word without ``vi_step`` after word 191,
+                                or before the first strobe after reset, is
+                                dropped and sets ``STEP_LATE``
+more than 192 words             as a missing strobe
+fewer than 192 words            as an early strobe, at the next strobe
+``t_a > t_b``                   timestamps exchanged, sets ``ORDER``
+``Vc_new`` saturated            written saturated, sets ``VC_SAT``
+``i_next`` or ``di`` saturated  sent saturated, sets ``ARM_SAT``
+=============================== ================================================
+
+The status bits are sticky and cleared by writing one (mmcs interface specification, Registers).
+An early strobe that comes less than 8 words after the first word of the cut
+arm may give the cut arm's remaining words the values of arm 0. Since such a
+cut arm never closes, only those submodules' voltages depend on it.
