@@ -94,9 +94,13 @@ The register port is a four-phase handshake on ``cfg_clk``.
 a read, and for a write the value the register holds after the write. It stays
 valid until the next acknowledge.
 
-An access takes about 4 ``cfg_clk`` cycles plus 4 ``clk`` cycles from
-``reg_req`` to ``reg_ack``. The acknowledge is held off while the core is in
-reset or clearing its state banks.
+With the core ready, ``reg_ack`` and ``reg_rdata`` are registered three
+``cfg_clk`` edges after the edge that takes the request. In the core the
+synchronized request is seen at the second ``clk`` edge, the access is made at
+the third and the acknowledge level rises at the fourth. With a host that
+answers at once a full transfer takes eight ``cfg_clk`` cycles. The
+acknowledge is held off while the core is in reset or clearing its state
+banks. Bits 31:18 of a scale write are dropped and read zero.
 
 Registers
 ~~~~~~~~~

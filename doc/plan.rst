@@ -30,7 +30,7 @@ Words per step                 192              ``L`` submodules per word
 Idle cycles per step           58               250 - 192, pipelines drain here
 State bank words used          96 of 128        two submodules per 64-bit word
 Arm latency                    22 cycles        limit 23, one cycle spare
-Reset to ready                 at most 134      3 (synchronizer) + 128 (clear) + 3
+Reset to ready                 129 cycles       1 (synchronizer) + 128 (clear)
 ============================== ================ ==================================
 
 Normal operation
@@ -74,8 +74,8 @@ of the step. The interval is formed from the timestamps as follows.
   of the step, ``b = 4096``.
 * The start point ``a`` is ``t_a``.
 * If ``t_a > b`` the two points are exchanged, so that ``a <= b`` always
-  holds, and the word sets status bit ``ORDER``. With ``t_b = 4095`` this can
-  not happen.
+  holds, and a word with code 01 or 10 sets status bit ``ORDER``. With
+  ``t_b = 4095`` this can not happen.
 
 The width is ``w = b - a`` (0 to 4096, value/4096) and the midpoint is
 ``m = (a + b) / 2``, held exactly as ``m2 = a + b`` (0 to 8192, value/8192).
@@ -220,11 +220,12 @@ Stage                                                    Cycles Ends at
 ======================================================== ====== ============
 intake register, lane slice                              1      0
 decode ``a``, ``b``, ``w``, ``m2``, ``D``, case           1      1
-``i_mid`` (multiply, ``i0`` added, round, saturate);      3      4
-``wk`` in parallel
-``P = i_mid * wk``, round, saturate, case select         3      7
+``m2 * s`` and ``w * kC`` trees, then final adds with   3      4
+rounding, then ``i0`` added and saturated
+``P = i_mid * wk`` tree, final add with rounding,        3      7
+case select
 ``Vc_new``, ``Vc_mid``                                   1      8
-``Vc_mid * D``, round                                    3      11
+``Vc_mid * D`` tree, final add with rounding, spare      3      11
 lane output register toward the summer                   1      12
 summer across lanes (compress, add)                      2      14
 arm accumulate, scale, round, saturate                   2      16
@@ -257,13 +258,21 @@ Next-arm bus
 
 Each lane keeps its own copy of the values of the arm it is processing and
 loads it from the next-arm bus when the first word of an arm reaches the
-stage that uses the value: ``s`` and ``kC`` at decode (cycle 1), ``i0`` when
-it enters the first multiplier (cycle 2), ``q_full`` and ``charging`` at case
-select (cycle 7). The bus carries the table entry of the next arm to be
-loaded. It moves from arm k+1 to arm k+2 only after the first word of arm
-k+1 has left case select, and after arm 5 it holds arm 0 of the next step
-through the idle gap. The bus register has its own enable, apart from the arm
-stage's clock gate.
+stage that uses the value. ``s`` and ``kC`` are loaded at the end of cycle 1
+for the multipliers of cycle 2, ``i0`` at the end of cycle 3 for its addition
+in cycle 4, and ``q_full`` and ``charging`` at the end of cycle 6 for case
+select in cycle 7. The bus carries the table entry of the next arm to be
+loaded. It moves from arm k+1 to arm k+2 at the end of cycle 8 of the first
+word of arm k+1, after the last load, and after arm 5 it holds arm 0 of the
+next step through the idle gap. A strobe word makes the bus load arm 0 at the
+edge that registers it. The bus register has its own enable, apart from the
+arm stage's clock gate, and reloads the entry it shows when that entry is
+written.
+
+The arm table entry of a closing arm is written at the end of cycle 24, from
+the snapshot taken after the edge that registers ``ns_arm_valid``. The terminal
+voltage of an arm is taken from the active set when its last word is
+registered, which gives the same result as the rule in Terminal voltages.
 
 State banks
 ~~~~~~~~~~~
@@ -276,8 +285,8 @@ Each lane's bank is one ``fakeram7_128x64``. Word ``j`` holds submodule
 Bits   State
 ====== ==============================================
 25:24  gate code of the last update
-26     ``Vc_new`` saturated at full scale
-27     ``Vc_new`` saturated at zero
+26     ``Vc_new`` clamped at full scale
+27     ``Vc_new`` clamped at zero
 31:28  zero
 ====== ==============================================
 
@@ -330,10 +339,24 @@ either domain see it. The two may overlap in any way.
 
 After ``rst_n`` is released the core clears all 128 words of every state bank,
 writing on every cycle with the phase suspended, which takes 128 cycles.
-Intake and the register acknowledge are held off until the clear ends. The
-block is ready at most 134 ``clk`` cycles after the first ``clk`` edge at which
-``rst_n`` is seen high, and status bit ``READY`` then reads one. Words
-presented before that are ignored and not counted.
+Intake and the register acknowledge are held off until the clear ends. Edge 0
+is the first ``clk`` edge at which the second synchronizer stage sees ``rst_n``
+high. The core leaves reset at edge 1, the lanes register clear addresses 0 to
+127 at edges 2 to 129, and the block is ready from edge 129: the first event
+word or register access can be taken at edge 130. Status bit ``READY`` then
+reads one. Words presented before that are ignored, counted nowhere and set no
+status bit.
+
+Because the assertion of a reset is synchronized too, a reset takes effect two
+edges of its domain's clock after the pin falls. A register access that the
+core completed before that can still raise ``reg_ack`` up to two ``cfg_clk``
+cycles after ``rst_n`` or ``cfg_rst_n`` falls, with correct read data, and
+``reg_ack`` then falls with the reset. A transfer whose acknowledge a reset
+cancels is taken again, and carried out again, if the host still holds
+``reg_req`` once the reset ends. This is harmless for the scale registers. A
+repeated write-one-to-clear of ``STATUS`` also clears bits set in between, so a
+host that clears status should not rely on a transfer that a reset
+interrupted.
 
 Error cases
 -----------
@@ -358,7 +381,22 @@ fewer than 192 words            as an early strobe, at the next strobe
 ``i_next`` or ``di`` saturated  sent saturated, sets ``ARM_SAT``
 =============================== ================================================
 
-The status bits are sticky and cleared by writing one (mmcs interface specification, Registers).
-An early strobe that comes less than 8 words after the first word of the cut
-arm may give the cut arm's remaining words the values of arm 0. Since such a
-cut arm never closes, only those submodules' voltages depend on it.
+The status bits are sticky and cleared by writing one (mmcs interface
+specification, Registers).
+
+A step cut after an odd number of words leaves an even word without its
+partner. Its bank word is written back with the stored odd half, at the first
+free write phase. The cases below are outside the exact behaviour of the
+block. They only arise after an early strobe, and only the submodules named
+are affected.
+
+* An early strobe less than 8 words after the first word of the cut arm can
+  give the cut arm's remaining words the values of arm 0. The cut arm never
+  closes.
+* An early strobe less than 25 cycles after arm 0's last word registered
+  starts the new step's arm 0 on the table entry from before that close.
+* A step of exactly 4 or 5 words followed at once by the next strobe can give
+  the next step's submodules 2 and 3 of each lane their voltages from before
+  the short step.
+* Two cuts after an odd word count in a row with no bubble, the second shorter
+  than the first, can lose the first cut's lone write-back.
