@@ -92,7 +92,8 @@ The register port is a four-phase handshake on ``cfg_clk``.
 
 ``reg_rdata`` holds the register's value after the access: the read value for
 a read, and for a write the value the register holds after the write. It stays
-valid until the next acknowledge.
+valid until the next acknowledge. ``cfg_rst_n`` clears it to zero, and
+``rst_n`` leaves it unchanged.
 
 With the core ready, ``reg_ack`` and ``reg_rdata`` are registered three
 ``cfg_clk`` edges after the edge that takes the request. In the core the
