@@ -56,17 +56,18 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=bubbles +seed=1",
+      "+test=bubbles +seed=2",
       "+test=edges +seed=1",
-      "+test=codes +seed=1",
-      "+test=arms +seed=1",
-      "+test=registers +seed=1",
-      "+test=reset_core +seed=1",
-      "+test=reset_cfg +seed=1",
-      "+test=reset_both +seed=1",
-      "+test=errors +seed=1",
-      "+test=vectors +seed=1"
-    ]
+      "+test=codes +seed=3",
+      "+test=arms +seed=4",
+      "+test=registers +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_cfg +seed=2",
+      "+test=reset_both +seed=3",
+      "+test=errors +seed=4",
+      "+test=vectors +seed=5"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/mmcs_model.py",

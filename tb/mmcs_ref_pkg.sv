@@ -15,7 +15,6 @@ package mmcs_ref_pkg;
   localparam int ST_ORDER = 2;
   localparam int ST_VC_SAT = 3;
   localparam int ST_ARM_SAT = 4;
-  localparam int ST_READY = 8;
 
   localparam logic [11:0] ADDR_STATUS = 12'h100;
 
@@ -55,6 +54,9 @@ package mmcs_ref_pkg;
     longint i_next;
     bit arm_sat;
   } close_result_t;
+
+  // these functions are kept out of line, since Verilator would otherwise copy each one
+  // into every caller and the bench would take many minutes to compile
 
   // round x / 2^k to nearest, ties to even
   function automatic longint rne(longint x, int k);

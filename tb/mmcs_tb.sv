@@ -198,8 +198,8 @@ module mmcs_tb;
       fail($sformatf("arm latency %0d above the limit %0d", max_arm_latency, ARM_LATENCY_LIMIT));
     if (closes_checked == 0)
       fail("no arm close was checked");
-    $display("test %s seed %0d: %0d words, %0d vi_vcap results, %0d arm closes, %0d register transfers, arm latency %0d",
-             test_name, seed, words_taken, vcap_checked, closes_checked, transfers_done, max_arm_latency);
+    $display("test %s seed %0d: %0d words, %0d ignored, %0d vi_vcap results, %0d arm closes, %0d register transfers, arm latency %0d",
+             test_name, seed, words_taken, words_ignored, vcap_checked, closes_checked, transfers_done, max_arm_latency);
     if (error_count == 0)
       $display("BENCH PASS");
     else

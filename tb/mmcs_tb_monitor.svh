@@ -6,7 +6,6 @@
   longint vcap_checked = 0;
   int closes_checked = 0;
   int max_arm_latency = 0;
-  int arm_latency_seen = -1;
 
   // expected values read from a vector case
   bit vector_mode = 1'b0;
@@ -140,7 +139,6 @@
         expect_close = close_queue.pop_front();
         closes_checked++;
         latency = int'(edge_count - expect_close.at_edge);
-        arm_latency_seen = latency;
         if (latency > max_arm_latency)
           max_arm_latency = latency;
         if (latency > ARM_LATENCY_LIMIT)

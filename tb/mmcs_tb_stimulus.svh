@@ -121,13 +121,6 @@
     push_cycle(c);
   endfunction
 
-  // terminal voltage carried by the last queued cycle, to meet an event word
-  function automatic void overlay_vterm(int arm, longint value);
-    drive_queue[drive_queue.size() - 1].vt_valid = 1'b1;
-    drive_queue[drive_queue.size() - 1].vt_arm = 3'(arm);
-    drive_queue[drive_queue.size() - 1].vt_value = 24'(value);
-  endfunction
-
   function automatic void push_vterm_set(longint values [ARMS]);
     for (int k = 0; k < ARMS; k++)
       push_vterm(k, values[k]);

@@ -160,7 +160,6 @@
   task automatic test_errors();
     profile_t p;
     profile_t ordered;
-    logic [EVENT_BITS-1:0] word;
     power_on();
     random_scales(20000, 150000, 20000, 120000, 40000, 200000);
     write_scales();

@@ -134,4 +134,5 @@
     core_reset_in_traffic(RESET_MIN_NS, 1'b0);
     push_workload_step(make_profile(25, 35, 25, 15, 0, 20, 3));
     check_status();
+    require(words_ignored >= 4 * 24, "event words ignored after each core reset");
   endtask
