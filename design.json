@@ -78,6 +78,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc",
       "constraints/mmcs.sdc"
     ]
   },

@@ -1,0 +1,175 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD)
+set sdc_file $::env(PROJECT_ROOT)/constraints/func.sdc
+
+# liberty warnings about arcs from output pins in the kit
+suppress_message STA 1212
+suppress_message STA 1111
+
+# the SRAM's one typical view serves both corners
+suppress_message STA 1140
+
+proc read_technology {} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $::env(ASAP7_USE_VT) {
+    read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram7_128x64.lef
+}
+
+# Standard cells come first, so that the session takes their units (ps, fF).
+proc read_libraries {} {
+  global platform
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt $::env(ASAP7_USE_VT) {
+      foreach file {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${vt}_${tag}_nldm] $file]
+      }
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram7_128x64.lib
+  }
+}
+
+proc open_stage {name} {
+  global build
+  read_libraries
+  read_db $build/$name.odb
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+# A constraint whose name matches nothing only warns in OpenSTA. Every warning
+# raised while the SDC is read stops the flow.
+proc read_constraints {} {
+  global sdc_file
+  set ::sdc_warnings {}
+  rename ::sta::sta_warn ::sta::flow_sta_warn
+  proc ::sta::sta_warn {id msg} {
+    lappend ::sdc_warnings "STA-$id $msg"
+    ::sta::flow_sta_warn $id $msg
+  }
+  set failed [catch {read_sdc $sdc_file} message]
+  rename ::sta::sta_warn {}
+  rename ::sta::flow_sta_warn ::sta::sta_warn
+  if {$failed} {
+    error "reading $sdc_file failed: $message"
+  }
+  if {[llength $::sdc_warnings]} {
+    error "constraints name objects that do not exist: [join $::sdc_warnings {; }]"
+  }
+  source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc check_constrained {} {
+  if {![check_setup -verbose]} {
+    error "timing constraints are incomplete (check_setup above)"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not placed and fixed ([$inst getPlacementStatus])"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      error "macro $name has orientation [$inst getOrient], which turns its M4 pins off their tracks"
+    }
+    set box [$inst getBBox]
+    foreach value [list [$box xMin] [$box yMin]] {
+      if {$value % $grid} {
+        error "macro $name is off the manufacturing grid"
+      }
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macro $name overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+  if {![llength $macros]} {
+    error "the design has no macros"
+  }
+}
+
+# every supply pin on its net, and both nets whole
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  global_connect
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins are unconnected, first [lrange $open 0 4]"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      error "supply net $net is not whole: $message"
+    }
+  }
+}
+
+# Buffers that repair adds join no group, and a legalizer keeps every non-member out of the
+# lane regions. A cell placed inside a lane's region, or in the core margin beside it as port
+# buffers are, joins that lane's group first.
+proc adopt_into_regions {} {
+  set block [ord::get_db_block]
+  set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+  set core [$block getCoreArea]
+  set regions {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL"} {
+      foreach box [$region getBoundaries] {
+        lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+      }
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set inside [expr {$x >= [$core xMin] && $x <= [$core xMax] && $y >= [$core yMin] && $y <= [$core yMax]}]
+    set distance [expr {$inside ? 0 : $margin}]
+    foreach item $regions {
+      lassign $item x0 y0 x1 y1 group
+      set away [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+      if {$away <= $distance} {
+        set distance $away
+        set nearest $group
+      }
+    }
+    if {$nearest ne ""} {
+      $nearest addInst $inst
+      incr adopted
+    }
+  }
+  puts "$adopted cells joined the lane groups"
+}
