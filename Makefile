@@ -138,3 +138,9 @@ ci-model:
 
 ci-early: $(BUILD)/08_detail_place.odb
 	signoff run signoff/mmcs.toml --early $(BUILD)/08_detail_place.odb --out $(SIGNOFF_OUT)/early
+
+# layout picture for the README, from the placed database
+.PHONY: picture
+picture: $(BUILD)/08_detail_place.odb
+	BOXES=$(BUILD)/boxes.txt $(OPENROAD) -no_init -exit -threads 1 <(echo "read_db $(BUILD)/08_detail_place.odb; source scripts/layout_boxes.tcl") > $(BUILD)/logs/picture.log 2>&1
+	klayout -zz -rd boxes=$(BUILD)/boxes.txt -rd picture=doc/layout.png -r scripts/layout_picture.py

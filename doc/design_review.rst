@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan of the ``mmcs`` block was reviewed before design work by reviewers
-who had no part in it. They worked concrete cases through the plan and
-reported only faults that they could show. Each finding below gives the case
+The plan of the ``mmcs`` block was reviewed before design work by working
+concrete cases through it, and only faults that a case shows were kept. Each
+finding below gives the case
 that fails, its severity, the change made to the plan and the test or run that
 covers it. Bench runs are named by their test (``test=codes``), model tests by
 their unittest names in ``model/test_mmcs_model.py``, and sign-off checks by
@@ -68,10 +68,10 @@ Review of the plan
      - The clear writes on every cycle with the phase suspended and takes 128
        cycles. Intake and the register acknowledge are held off until it
        ends.
-     - ``test=resets`` (after each core reset a step with every duty 0
+     - ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both`` (after each core reset a step with every duty 0
        returns ``vi_vcap = 0`` for all 192 submodules of every lane, and both
        ports are used in the first cycle after the clear), the four-state
-       reset simulation
+       reset simulation (planned, not yet written)
    * - R5
      - ``kC`` of arm 0 is written at cycle 100 of step n, after arm 0 closed
        at about cycle 53. In step n+1 code 01 used the new ``kC`` while codes
@@ -93,8 +93,8 @@ Review of the plan
      - serious
      - Every clock gate's enable includes the synchronized reset of its
        domain.
-     - the four-state reset simulation, ``test=resets`` from a random start
-       state, ``gatesim``
+     - the four-state reset simulation (planned, not yet written), ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both`` from a random start
+       state, ``gatesim`` (not yet run)
    * - R7
      - The core acknowledges a read at 0 ns, the ``cfg_clk`` synchronizer
        captures it at 2 ns and ``rst_n`` falls at 3 ns. ``reg_ack`` still
@@ -103,7 +103,7 @@ Review of the plan
      - The acknowledge path and ``reg_ack`` reset on either reset. Read data
        is captured in a ``cfg_clk`` register on the synchronized acknowledge,
        and the core's read holding register has no reset.
-     - ``test=resets`` (``rst_n`` asserted in each cycle of a read and of a
+     - ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both`` (``rst_n`` asserted in each cycle of a read and of a
        write, no acknowledge while the core is in reset or clearing, and the
        request completed afterwards)
    * - R8
@@ -113,7 +113,7 @@ Review of the plan
      - minor
      - ``cfg_rst_n`` is synchronized into the core, which ignores requests
        and clears its request synchronizer while it sees the reset.
-     - ``test=resets`` (``cfg_rst_n`` during a pending write and in each
+     - ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both`` (``cfg_rst_n`` during a pending write and in each
        cycle of a transfer)
    * - R9
      - The plan sampled ``reg_addr`` and ``reg_wdata`` in the core domain.
@@ -153,7 +153,7 @@ network link.
        two-flop synchronizer of its domain before any synchronous-reset flop
        or clock-gate enable. The minimum reset length of 40 ns lets both
        synchronizers of either domain see it.
-     - ``test=resets``, ``crossings``
+     - ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both``, ``crossings`` (not yet run)
    * - 2
      - No rule said which step a terminal voltage belongs to. A word
        registered in the cycle of the step strobe could be used in either

@@ -400,3 +400,69 @@ are affected.
   the short step.
 * Two cuts after an odd word count in a row with no bubble, the second shorter
   than the first, can lose the first cut's lone write-back.
+
+Floorplan
+---------
+
+The block is one flat level. Sign-off's timing of ``mmcs`` is therefore its
+flat timing, with nothing hardened inside it.
+
+The outline is a rectangle of 1.6:1 with its long edges north and south,
+sized so that the synthesized standard cells and the six SRAMs fill 54% of the
+core. The core sits 1.62 um inside the die on every side. The first
+full-size synthesis gives the figures below (run ``flow``, floorplan log).
+
+======================= ==========================
+Quantity                Value
+======================= ==========================
+standard-cell area      9,763 um2
+SRAM area               2,167 um2 (6 x 16.72 x 21.6 um)
+core area               22,198 um2
+core utilization        53.7%
+die                     192.672 x 120.420 um
+core                    189.432 x 117.180 um
+======================= ==========================
+
+The lanes stand as six columns side by side, each in front of its own group
+of valve-interface pins on the south edge, so that no lane's wires pass
+another lane. A region holds each lane's cells in its column. Events enter at
+the south, the chain runs north, and ``v_ins`` leaves each column at its north
+end into a band along the north edge. The band holds the summer, the arm
+stage, the register port and its synchronizers, and the network-link
+registers under their pins. It is sized for its cells at the band density and
+is 21 um high at this size. The sequencer stands at the centre of the south
+edge beside the valid and step pins.
+
+The six SRAMs stand in one row at one height, at mid-height of the columns
+beside the capacitor-update stage. Each stands inside its own column with its
+pin edge (M4) toward the column's logic, so the macros of lanes 0 and 1, 2
+and 3, and 4 and 5 stand back to back, lanes 0, 2 and 4 in orientation R0 and
+lanes 1, 3 and 5 mirrored (MY). Soft blockages keep the channel mouths beside
+the macros clear for hold buffers.
+
+Pins run on M5 along the north and south edges and on M4 along the west
+edge. The south edge carries the valve-interface bus in the order written in
+the interface specification (section Pin order). The north edge carries the
+network link west of the centre, the clocks and resets at the centre, and the
+register port east of it. The west edge carries the scan ports.
+
+Signals use M1 to M7. The power grid has rails on M1 and M2, straps on M5 and
+M6 and on M8 and M9, with M7 used for vias only. The SRAM supply pins join the
+M5 straps over each macro.
+
+Clocking and scan
+-----------------
+
+``clk`` enters at the north centre. The clock tree uses M5 and above. Clock
+gates (``ICGx1`` behind the ``clock_gate`` wrapper, test enable on
+``scan_en``) gate each lane's stage groups by the valid entering them, the arm
+table and the arm stage outside arm closes, and each scale register of the
+register bank by its write. Each gate's enable includes the synchronized reset
+of its domain. Registers on port paths must reach the mean clock arrival within
+5% of the period.
+
+Every flip-flop is a mux-D scan flop, swapped in after synthesis, except the
+eight flops of the four reset synchronizers, which ``test_mode`` bypasses.
+Sixteen chains run on ``clk`` and one on ``cfg_clk``, stitched by location
+column by column, each under 700 flops (575 on ``clk`` and 53 on ``cfg_clk``
+at this size). Scan shift runs at 100 MHz.

@@ -1,0 +1,24 @@
+Runs
+====
+
+Every run is of the full-size block (``LANES = 6``) at a 1.0 ns ``clk``.
+Slack is setup at the SS corner in mode ``func`` with 30 ps uncertainty and
+5% derates, from placement parasitics and ideal clocks. A dash means the run
+did not reach the stage that gives the figure.
+
+=============== ================ ========== ========== ====== ======== ===== ===============
+Run             Stage reached    WNS ps     TNS ns     Hold   Overflow DRC   Area um2
+=============== ================ ========== ========== ====== ======== ===== ===============
+lead-synth      synthesis        148 (1)    0 (1)      --     --       --    14,534 (2)
+lead-keep       synthesis        -40 (1,3)  -0.59 (1)  --     --       --    11,552 (2)
+lead-full       global placement --         --         --     --       --    14,637 (2)
+flow, second    detail placement -459.0     -151.4     --     --       --    10,400 + 2,167
+flow, third     detail placement -242.1     -51.2      --     --       --    10,610 + 2,167
+=============== ================ ========== ========== ====== ======== ===== ===============
+
+(1) Synthesized netlist, no wires, no scan flops. (2) Cells and SRAMs from
+the synthesis report. (3) The worst path is from ``test_mode``, held at 0 in
+sign-off's mode ``func``; the worst path between registers had 15.8 ps.
+
+Records: synth-size (cell count and ``LANES``), place-first (the first
+placements and the remaining timing gap).
