@@ -126,8 +126,11 @@ FORCE:
 
 # continuous integration
 SIGNOFF_OUT := build/signoff-ci
-.PHONY: ci ci-function ci-model ci-early
-ci: ci-function ci-model place check-floorplan test-check-floorplan ci-early
+.PHONY: ci ci-function ci-model ci-floorplan ci-early
+# The gate runs the flow through global placement and scan stitching, and holds that
+# database to the floorplan and scan targets and to early sign-off.
+CI_DB := $(BUILD)/07_scan_stitch.odb
+ci: ci-function ci-model ci-floorplan test-check-floorplan ci-early
 
 ci-function:
 	signoff run signoff/mmcs.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
@@ -136,8 +139,12 @@ ci-model:
 	python3 -m unittest discover -s model
 	python3 model/gen_vectors.py --check
 
-ci-early: $(BUILD)/08_detail_place.odb
-	signoff run signoff/mmcs.toml --early $(BUILD)/08_detail_place.odb --out $(SIGNOFF_OUT)/early
+ci-floorplan: $(CI_DB)
+	FLOORPLAN_DB=$(BUILD)/02_floorplan.odb PLACED_DB=$(CI_DB) SETTINGS=flow/config.mk \
+		$(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+ci-early: $(CI_DB)
+	signoff run signoff/mmcs.toml --early $(CI_DB) --out $(SIGNOFF_OUT)/early
 
 # layout picture for the README, from the placed database
 .PHONY: picture

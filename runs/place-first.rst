@@ -57,3 +57,23 @@ placement.
 
 The early sign-off run on the second placement passed ``lock``,
 ``placement``, ``sdc``, ``constrained`` and ``exceptions``.
+
+Clean checkout at 8 threads
+---------------------------
+
+The same scripts from a clean checkout with ``NUM_CORES = 8`` stopped in
+detailed placement::
+
+    [INFO DPL-0034] Detailed placement failed on the following 97 instances:
+    [INFO DPL-0035]  wire816
+    ...
+    [INFO DPL-0035]  g_lane\[0\].u_lane/u_bank/u_ram_32
+    [ERROR DPL-0036] Detailed placement failed.
+
+The cells that fail are repair buffers, many of them on the nets of the
+SRAM pins. Their cause is not yet found; the soft blockages beside each
+macro's pin edge and the lane regions are the first suspects. The third run
+at 6 threads had placed every cell. The thread count changes global placement,
+so the result of this stage is not yet robust. Until it is, the CI gate stops
+after scan stitching (``07_scan_stitch.odb``), which passed the floorplan and
+scan check there.
