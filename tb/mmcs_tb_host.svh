@@ -29,6 +29,8 @@
 
   // reg_req as the block saw it at the last cfg_clk edge
   logic req_at_edge = 1'b0;
+  logic [31:0] rdata_at_edge = '0;
+  bit rdata_tracked = 1'b0;
 
   always @(posedge cfg_clk)
     req_at_edge <= reg_req;
@@ -59,6 +61,14 @@
       fail("reg_ack not cleared by rst_n");
     if (reg_ack === 1'b1 && !cfg_rst_n && cfg_edge_count > cfg_fall_cfg_edge + ACK_SETTLE_EDGES)
       fail("reg_ack not cleared by cfg_rst_n");
+
+    // reg_rdata moves only with a rising acknowledge or, under cfg_rst_n, to zero. A core reset
+    // that cancels an acknowledge leaves it unchanged.
+    if (rdata_tracked && reg_rdata !== rdata_at_edge && !rising && !(cfg_window_active && reg_rdata === 32'd0))
+      fail($sformatf("reg_rdata changed to %h without an acknowledge, held %h", reg_rdata, rdata_at_edge));
+    if (!cfg_rst_n && cfg_edge_count > cfg_fall_cfg_edge + ACK_SETTLE_EDGES)
+      rdata_tracked = 1'b1;
+    rdata_at_edge = reg_rdata;
     reg_ack_last = reg_ack === 1'b1;
     if (core_window_active && release_known && edge_count >= ready_edge + 100)
       core_window_active = 1'b0;

@@ -236,6 +236,46 @@
     require(cov_order > 0 && early_strobes == 3 && words_dropped == 209, "order, early and dropped words");
     clear_status();
     reg_read_checked(ADDR_STATUS);
+    cut_steps();
+  endtask
+
+  // A cut after an odd word count leaves a lone even word. The next step starts at once and runs at full
+  // rate, so the lone word waits for a free write phase. A few bubbles ahead of the next step's word that
+  // reads the same bank word free one write phase just then, with both gap lengths and both edge parities.
+  task automatic push_cut(profile_t p, int count, int gap, int parity);
+    int lead;
+    lead = STEP_CYCLES - STEP_WORDS;
+    if (parity >= 0 && (tail_edge() + lead + 2 * count - 1 + gap) % 2 != parity)
+      lead++;
+    random_vterms(300000, 2000000);
+    push_gap(lead, 1'b1);
+    plan_random_step(p);
+    plan_length = count;
+    push_plan(1'b1);
+    plan_random_step(p);
+    plan_gaps[count - 1] = gap;
+    push_plan(1'b1);
+  endtask
+
+  // Cuts outside the listed exceptions, each followed by a full step. The one-word steps are cut inside
+  // arm 0 and so use arm 0's values in any case. Counts 72 to 79 land arm 1's close while the next-arm
+  // bus already shows arm 1 of the new step.
+  task automatic cut_steps();
+    profile_t p;
+    int counts [12] = '{1, 1, 9, 27, 73, 75, 77, 79, 113, 141, 72, 78};
+    int gaps [12] = '{0, 3, 4, 4, 5, 5, 4, 4, 5, 5, 0, 2};
+    int parities [12] = '{-1, -1, 0, 1, 0, 1, 0, 1, 0, 1, -1, -1};
+    int strobes;
+    p = make_profile(5, 35, 30, 30, 0, 20, 3);
+    strobes = early_strobes;
+    sync_clk();
+    for (int i = 0; i < 12; i++)
+      push_cut(p, counts[i], gaps[i], parities[i]);
+    push_workload_step(p);
+    check_status();
+    $display("cuts: %0d early strobes", early_strobes - strobes);
+    require(early_strobes - strobes == 12, "every cut step ended by an early strobe");
+    clear_status();
   endtask
 
   // replay of the reference model's vector cases

@@ -90,8 +90,11 @@
     logic [11:0] addr;
     addr = 12'(4 * int'(rand_range(0, 5)) + int'(rand_range(0, 2)));
     data = 32'(rand_range(1, 262143));
-    if (!write)
+    // a read of another register first, so that a cancelled read would change reg_rdata
+    if (!write) begin
       reg_write_checked(addr, data);
+      reg_read_checked(ADDR_STATUS);
+    end
     fork
       reg_transfer_checked(write, addr, data);
       begin

@@ -109,7 +109,185 @@
           distinct = 1'b0;
     require(distinct, "distinct i0, s and kC in every arm");
     check_status();
+    resistive_steps();
+    check_status();
   endtask
+
+  // a width of 1 to 18 bits, then a value of that width
+  function automatic longint wide_value(longint low);
+    longint width;
+    width = rand_range(1, 18);
+    return rand_range(low, (longint'(1) <<< width) - 1);
+  endfunction
+
+  // the e whose di is d, taken at the low or the high end of d's range of e
+  function automatic longint e_at_edge(longint kl, longint d, bit low);
+    longint e;
+    if (low) begin
+      e = ((d <<< 24) - (longint'(1) <<< 23)) / kl - 2;
+      while (rne(kl * e, 24) < d)
+        e++;
+    end else begin
+      e = ((d <<< 24) + (longint'(1) <<< 23)) / kl + 2;
+      while (rne(kl * e, 24) > d)
+        e--;
+    end
+    return e;
+  endfunction
+
+  // an R for which R*i has the given low 12 bits and the given parity of bit 12, or 0 when none exists
+  function automatic longint r_for_fraction(longint i, longint fraction, bit odd);
+    longint low;
+    longint modulus;
+    longint inverse;
+    longint r;
+    longint steps;
+    int shift;
+    low = i & 4095;
+    shift = 0;
+    while (shift < 12 && low[shift] == 1'b0)
+      shift++;
+    if (shift == 12 || (fraction & ((longint'(1) <<< shift) - 1)) != 0)
+      return 0;
+    modulus = longint'(1) <<< (12 - shift);
+    inverse = 1;
+    while (((low >>> shift) * inverse) % modulus != 1)
+      inverse += 2;
+    r = ((fraction >>> shift) * inverse) % modulus;
+    steps = (wide_value(1) - r) / modulus;
+    r += modulus * (steps > 0 ? steps : 0);
+    if ((((r * i) >>> 12) & 1) != longint'(odd))
+      r = (r + modulus <= 262143) ? r + modulus : r - modulus;
+    return r > 0 ? r : 0;
+  endfunction
+
+  // R*i0 with wide R and i0 in every arm. Each close takes an i_next and an R that put R*i0 on a tie of
+  // Ri0 with either parity, or 2^8 above a tie. The close of the next step then gets a terminal voltage
+  // that puts e at the end of its di range on the side where an Ri0 rounded the wrong way changes di.
+  int resistive_edges = 0;
+  longint i0_lowest = 131071;
+  longint i0_highest = -131072;
+  longint r_lowest = 262143;
+  longint r_highest = 0;
+
+  task automatic resistive_steps();
+    profile_t p;
+    arm_entry_t entry;
+    longint v_arm;
+    longint e;
+    longint d;
+    longint d_low;
+    longint d_high;
+    longint product;
+    longint fraction;
+    longint r_next [ARMS];
+    int pick;
+    bit low_side;
+    for (int k = 0; k < ARMS; k++) begin
+      scale_r[k] = wide_value(1);
+      scale_kl[k] = rand_range(150000, 262143);
+      scale_kc[k] = rand_range(20000, 90000);
+    end
+    write_scales();
+    p = make_profile(20, 35, 30, 15, 0, 20, 3);
+    for (int s = 0; s < 10; s++) begin
+      drain_outputs();
+      plan_random_step(p);
+      for (int k = 0; k < ARMS; k++) begin
+        entry = arm_table[k];
+        v_arm = plan_v_arm(k);
+
+        // i_next toward a random target, within reach of a terminal voltage and without saturation
+        d_low = rne(entry.kl * (-v_arm - entry.ri0), 24) + 2;
+        d_high = rne(entry.kl * (16777215 - v_arm - entry.ri0), 24) - 2;
+        d_low = d_low > -120000 - entry.i0 ? d_low : -120000 - entry.i0;
+        d_high = d_high < 120000 - entry.i0 ? d_high : 120000 - entry.i0;
+        d_low = d_low > -120000 ? d_low : -120000;
+        d_high = d_high < 120000 ? d_high : 120000;
+        r_next[k] = 0;
+        for (int t = 0; t < 20 && r_next[k] == 0 && d_low <= d_high && entry.kl > 0; t++) begin
+          d = rand_range(-120000, 120000) - entry.i0;
+          d = d < d_low ? d_low + rand_range(0, 999) : d;
+          d = d > d_high ? d_high - rand_range(0, 999) : d;
+          d = d < d_low ? d_low : d;
+          pick = (s + k + t) % 3;
+          r_next[k] = r_for_fraction(entry.i0 + d, pick == 2 ? 2304 : 2048, pick == 1);
+        end
+        if (r_next[k] == 0) begin
+          r_next[k] = wide_value(1);
+          vterm_plan[k] = sat_u(v_arm + entry.ri0, 24);
+          continue;
+        end
+
+        // e on the side of the di range that shows this close's Ri0 rounded the wrong way
+        product = entry.r * entry.i0;
+        fraction = product & 4095;
+        i0_lowest = entry.i0 < i0_lowest ? entry.i0 : i0_lowest;
+        i0_highest = entry.i0 > i0_highest ? entry.i0 : i0_highest;
+        r_lowest = entry.r < r_lowest ? entry.r : r_lowest;
+        r_highest = entry.r > r_highest ? entry.r : r_highest;
+        low_side = chance(50);
+        if (fraction == 2048 || fraction == 2304) begin
+          low_side = fraction == 2048 && ((product >>> 12) & 1) == 0;
+          resistive_edges++;
+        end
+        e = e_at_edge(entry.kl, d, low_side);
+        vterm_plan[k] = v_arm + entry.ri0 + e;
+        if (vterm_plan[k] < 0 || vterm_plan[k] > 16777215)
+          fail($sformatf("bench: terminal voltage %0d of arm %0d out of range", vterm_plan[k], k));
+      end
+      for (int k = 0; k < ARMS; k++) begin
+        scale_r[k] = r_next[k];
+        reg_write_checked(12'(4 * k), 32'(r_next[k]));
+      end
+      push_gap(STEP_CYCLES - STEP_WORDS, 1'b1);
+      push_plan(1'b1);
+    end
+    drain_outputs();
+    $display("R*i0: %0d closes with Ri0 on or next to a tie and di sensitive to its rounding, i0 %0d to %0d, R %0d to %0d",
+             resistive_edges, i0_lowest, i0_highest, r_lowest, r_highest);
+    require(resistive_edges >= 30, "Ri0 on or next to a tie at many closes");
+  endtask
+
+  // An event of code 01 or 10 whose m2 * s lies within 2^6 of a rounding edge of i_mid, and whose i_mid * wk
+  // lies where i_mid rounded the other way changes P.
+  int near_ties = 0;
+
+  function automatic logic [25:0] near_tie_slice(arm_entry_t arm);
+    int code;
+    longint ta;
+    longint tb;
+    longint swap;
+    longint product;
+    longint fraction;
+    longint i_mid;
+    longint wk;
+    longint step;
+    for (int t = 0; t < 3000; t++) begin
+      code = chance(50) ? CODE_INSERT : CODE_NOTCH;
+      ta = rand_range(0, 4095);
+      tb = rand_range(0, 4095);
+      if (ta > tb) begin
+        swap = ta;
+        ta = tb;
+        tb = swap;
+      end
+      product = (ta + (tb == 4095 ? 4096 : tb)) * arm.s;
+      fraction = product & 8191;
+      if (fraction < 4032 || fraction > 4160)
+        continue;
+      step = fraction < 4096 || rne(product, 13) == (product >>> 13) ? 1 : -1;
+      i_mid = i_mid_of(arm.i0, arm.s, ta + (tb == 4095 ? 4096 : tb));
+      wk = rne(((tb == 4095 ? 4096 : tb) - ta) * arm.kc, 12);
+      if (i_mid + step > 131071 || i_mid + step < -131072)
+        continue;
+      if (rne(i_mid * wk, 20) != rne((i_mid + step) * wk, 20)) begin
+        near_ties++;
+        break;
+      end
+    end
+    return pack_event(code, int'(ta), int'(tb));
+  endfunction
 
   // R1 and R3: code 10 intervals and exact ties of m2 * s
   task automatic test_codes();
@@ -190,6 +368,19 @@
       end
       drain_outputs();
     end
+
+    // steps E and F: m2 * s next to a tie, with P sensitive to its rounding
+    for (int s = 0; s < 2; s++) begin
+      push_gap(60, 1'b0);
+      for (int n = 0; n < STEP_WORDS; n++) begin
+        for (int l = 0; l < LANES; l++)
+          word[26*l +: 26] = near_tie_slice(arm_table[n / ARM_WORDS]);
+        push_word(n == 0, word);
+      end
+      drain_outputs();
+    end
+    $display("codes: %0d events with m2 * s next to a tie and P sensitive to its rounding", near_ties);
+    require(near_ties >= 1000, "m2 * s next to a tie");
     p = make_profile(10, 10, 70, 10, 10, 20, 10);
     push_workload_step(p);
     check_status();
