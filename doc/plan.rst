@@ -219,17 +219,15 @@ registered.
 Stage                                                    Cycles Ends at
 ======================================================== ====== ============
 intake register, lane slice                              1      0
-decode ``a``, ``b``, ``w``, ``m2``, ``D``, case           1      1
-``m2 * s`` and ``w * kC`` trees, then final adds with   3      4
-rounding, then ``i0`` added and saturated
-``P = i_mid * wk`` tree, final add with rounding,        3      7
-case select
+decode ``a``, ``b``, ``w``, ``m2``, ``D``, case          1      1
+``i_mid`` and ``wk``: trees, rounded adds, ``+ i0``      3      4
+``P = i_mid * wk``: tree, rounded add, case select       3      7
 ``Vc_new``, ``Vc_mid``                                   1      8
 ``Vc_mid * D`` tree, final add with rounding, spare      3      11
 lane output register toward the summer                   1      12
 summer across lanes (compress, add)                      2      14
 arm accumulate, scale, round, saturate                   2      16
-``e = v_term - v_arm - Ri0``                              1      17
+``e = v_term - v_arm - Ri0``                             1      17
 ``kL * e``, round, saturate                              3      20
 ``i0 + di``, saturate                                    1      21
 output register ``ns_arm_*``                             1      22
@@ -300,12 +298,12 @@ are registered in each lane beside its SRAM.
 Clocks and resets
 -----------------
 
-========== ========== =============================== =======================
-Clock      Port       Period                          Uncertainty setup/hold
-========== ========== =============================== =======================
-``clk``    ``clk``    1.0 ns (func), 10 ns (shift)    30 ps / 10 ps
-``cfg_clk````cfg_clk``10 ns                           300 ps / 10 ps
-========== ========== =============================== =======================
+============ ============ =============================== =======================
+Clock        Port         Period                          Uncertainty setup/hold
+============ ============ =============================== =======================
+``clk``      ``clk``      1.0 ns (func), 10 ns (shift)    30 ps / 10 ps
+``cfg_clk``  ``cfg_clk``  10 ns                           300 ps / 10 ps
+============ ============ =============================== =======================
 
 The two clocks are asynchronous. The register bank sits in the core domain
 and the register-port pins meet ``cfg_clk`` registers only. The request and

@@ -1,8 +1,8 @@
 First placements
 ================
 
-lead-full
----------
+place-keep0
+-----------
 
 The first flow run on the full netlist stopped in global placement::
 

@@ -6,15 +6,15 @@ Slack is setup at the SS corner in mode ``func`` with 30 ps uncertainty and
 5% derates, from placement parasitics and ideal clocks. A dash means the run
 did not reach the stage that gives the figure.
 
-=============== ================ ========== ========== ====== ======== ===== ===============
-Run             Stage reached    WNS ps     TNS ns     Hold   Overflow DRC   Area um2
-=============== ================ ========== ========== ====== ======== ===== ===============
-lead-synth      synthesis        148 (1)    0 (1)      --     --       --    14,534 (2)
-lead-keep       synthesis        -40 (1,3)  -0.59 (1)  --     --       --    11,552 (2)
-lead-full       global placement --         --         --     --       --    14,637 (2)
-flow, second    detail placement -459.0     -151.4     --     --       --    10,400 + 2,167
-flow, third     detail placement -242.1     -51.2      --     --       --    10,610 + 2,167
-=============== ================ ========== ========== ====== ======== ===== ===============
+================ ================ ========== ========== ====== ======== ===== ===============
+Run              Stage reached    WNS ps     TNS ns     Hold   Overflow DRC   Area um2
+================ ================ ========== ========== ====== ======== ===== ===============
+synth-keep0      synthesis        148 (1)    0 (1)      --     --       --    14,534 (2)
+synth-keep5000   synthesis        -40 (1,3)  -0.59 (1)  --     --       --    11,552 (2)
+place-keep0      global placement --         --         --     --       --    14,637 (2)
+flow, second     detail placement -459.0     -151.4     --     --       --    10,400 + 2,167
+flow, third      detail placement -242.1     -51.2      --     --       --    10,610 + 2,167
+================ ================ ========== ========== ====== ======== ===== ===============
 
 (1) Synthesized netlist, no wires, no scan flops. (2) Cells and SRAMs from
 the synthesis report. (3) The worst path is from ``test_mode``, held at 0 in

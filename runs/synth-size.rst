@@ -28,7 +28,7 @@ of which flip-flops  9,074            8,896
 
 Areas include the six ``fakeram7_128x64`` (2,064 um2 in the synthesis
 report). The figures come from ``synth_stat.txt`` of the runs
-``lead-synth`` (keep 0) and ``lead-keep`` (keep 5000).
+``synth-keep0`` (keep 0) and ``synth-keep5000`` (keep 5000).
 
 The plan keeps ``LANES = 6`` unless the first count lies outside 35,000 to
 65,000 cells. The count of 74,240 lies above that range, but the
