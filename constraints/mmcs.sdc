@@ -55,31 +55,34 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set config_edge [at_mean_arrival cfg_clk]
 
-# valve interface
+# clk: valve interface
 set_input_delay {*}$core_edge -max 450 $valve_inputs
 set_input_delay {*}$core_edge -min 0 $valve_inputs
 set_output_delay {*}$core_edge -max 400 $valve_outputs
 set_output_delay {*}$core_edge -min 0 $valve_outputs
 
-# network link
+# clk: network link
 set_input_delay {*}$core_edge -max 550 $link_inputs
 set_input_delay {*}$core_edge -min 0 $link_inputs
 set_output_delay {*}$core_edge -max 550 $link_outputs
 set_output_delay {*}$core_edge -min 0 $link_outputs
 
-# register port
-set_input_delay {*}$config_edge -max 4000 $register_inputs
-set_input_delay {*}$config_edge -min 0 $register_inputs
-set_output_delay {*}$config_edge -max 4000 $register_outputs
-set_output_delay {*}$config_edge -min 0 $register_outputs
-
-# scan and test ports, a quarter of their clock's period each way
+# clk: scan chains 0 to 15, scan and test controls, core reset
+# Scan and test ports get a quarter of their clock's period each way.
 set_input_delay {*}$core_edge -max [expr {0.25 * $clk_period}] $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
 set_output_delay {*}$core_edge -max [expr {0.25 * $clk_period}] $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
 set_input_delay {*}$core_edge -max [expr {0.25 * $clk_period}] $core_test_inputs
 set_input_delay {*}$core_edge -min 0 $core_test_inputs
+
+# cfg_clk: register port
+set_input_delay {*}$config_edge -max 4000 $register_inputs
+set_input_delay {*}$config_edge -min 0 $register_inputs
+set_output_delay {*}$config_edge -max 4000 $register_outputs
+set_output_delay {*}$config_edge -min 0 $register_outputs
+
+# cfg_clk: scan chain 16, configuration reset
 set_input_delay {*}$config_edge -max [expr {0.25 * $cfg_clk_period}] $config_scan_inputs
 set_input_delay {*}$config_edge -min 0 $config_scan_inputs
 set_output_delay {*}$config_edge -max [expr {0.25 * $cfg_clk_period}] $config_scan_outputs
@@ -114,10 +117,11 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_pins u_regbank.re
 set_false_path -hold -from [get_pins u_regbank.read_hold*/CLK] -to [get_clocks cfg_clk]
 
 # asynchronous reset inputs
-# rst_n and cfg_rst_n assert and release at any time. In each domain a reset enters a two-flop
-# synchronizer, so only its wire to the first stage is bounded. In the other domain test_mode
-# also takes it past the synchronizer to the flops, and that path is bounded alike. Each bound
-# is half the period of the clock that the port's input delay counts from.
+# rst_n and cfg_rst_n assert and release at any time. In its own domain each reset enters a
+# two-flop synchronizer, and only the wire to the first stage is bounded. Every path into the
+# other domain is bounded alike, to the synchronizer there and, with test_mode set, to the
+# flops behind it. Each bound is half the period of the clock that the port's input delay
+# counts from.
 set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period}] -from [get_ports rst_n] -to [get_pins u_core_reset.stage1*/D]
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_core_reset.stage1*/D]
 set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period}] -from [get_ports rst_n] -to [get_clocks cfg_clk]

@@ -13,7 +13,12 @@ estimate_parasitics -placement
 repair_design
 
 # legal placement
-adopt_into_regions
+# The lane regions have held each lane in its column through global placement. The
+# legalizer mishandles regions of several boxes: it pushed cells up to 70 um and doubled the
+# wire length. The groups are released first, and the regions stay as the record of the columns.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
 detailed_placement
 optimize_mirroring
 detailed_placement

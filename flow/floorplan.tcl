@@ -39,8 +39,9 @@ set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 
 set aspect $::env(CORE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
 
-# The die, not the core, is 1.6:1: (aspect * H - 2m) * (H - 2m) = core area.
-set core_height [expr {(-($aspect - 1.0) * $margin + sqrt(pow(($aspect - 1.0) * $margin, 2) + 4.0 * $aspect * $core_target)) / (2.0 * $aspect)}]
+# The die, not the core, is 1.6:1, so the core height h solves
+# (aspect * (h + 2m) - 2m) * h = core area.
+set core_height [expr {(-($aspect - 1.0) * $margin + sqrt(pow(($aspect - 1.0) * $margin, 2) + $aspect * $core_target)) / $aspect}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
@@ -186,11 +187,25 @@ foreach lane [lsort -integer [dict keys $srams]] {
 }
 check_macros
 
+# tie cells next to their loads
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
+# The tie cells stand at their loads' origins, some inside an SRAM. Global placement takes
+# them from scratch like every other cell, and they join their lane's region below.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # lane regions
-# Each lane's cells are held in its column below the north band, around its SRAM and halo,
-# since the placer spreads a region's cells over any fixed macro inside it. The sequencer
-# takes a notch at the south end of the boundary between lanes 2 and 3, beside the valid and
-# step pins.
+# Each lane's cells are held in its column below the north band. The SRAM stays inside the
+# box, where the placer counts it as an obstacle. With the box cut around it, the placer piled
+# a tenth of the lane's cells onto the macro. The sequencer takes a notch at the south end of
+# the boundary between lanes 2 and 3, beside the valid and step pins.
 set notch_width $column_width
 set notch_height [expr {ceil($sequencer_area / $::env(BAND_DENSITY) / $notch_width / $row_height) * $row_height}]
 set notch_left [expr {[column_left 3] - $notch_width / 2}]
@@ -211,15 +226,20 @@ proc cut {boxes hole} {
     if {$hx0 > $x0} { lappend pieces [list $x0 [expr {max($y0, $hy0)}] $hx0 [expr {min($y1, $hy1)}]] }
     if {$hx1 < $x1} { lappend pieces [list $hx1 [expr {max($y0, $hy0)}] $x1 [expr {min($y1, $hy1)}]] }
   }
-  return $pieces
+  # slivers narrower than a site or lower than a row hold no cell
+  set kept {}
+  foreach piece $pieces {
+    lassign $piece x0 y0 x1 y1
+    if {$x1 - $x0 >= $::site_width && $y1 - $y0 >= $::row_height} {
+      lappend kept $piece
+    }
+  }
+  return $kept
 }
 
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set boxes [list [list [column_left $lane] $core_bottom [column_left [expr {$lane + 1}]] $lane_top]]
   set boxes [cut $boxes [list $notch_left $core_bottom $notch_right $notch_top]]
-  set sram [[dict get $srams $lane] getBBox]
-  set boxes [cut $boxes [list [expr {[$sram xMin] / double($dbu) - $halo}] [expr {[$sram yMin] / double($dbu) - $halo}] \
-    [expr {[$sram xMax] / double($dbu) + $halo}] [expr {[$sram yMax] / double($dbu) + $halo}]]]
   set region [odb::dbRegion_create $block "lane$lane"]
   $region setRegionType INCLUSIVE
   foreach box $boxes {
@@ -275,20 +295,6 @@ foreach {west east} $channel_edges {
   set east [expr {$east == $core_left + $core_width ? $east : $east - $halo}]
   soft_blockage $west [expr {$bottom - $halo - $mouth}] $east [expr {$bottom - $halo}]
   soft_blockage $west [expr {$top + $halo}] $east [expr {$top + $halo + $mouth}]
-}
-
-# tie cells next to their loads
-foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
-  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout -separation 0 $library/$cell/$port
-}
-
-# The tie cells stand at their loads' origins, some inside an SRAM. Global placement takes
-# them from scratch like every other cell.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus NONE
-  }
 }
 
 save_stage 02_floorplan

@@ -2,7 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD)
 set sdc_file $::env(PROJECT_ROOT)/constraints/func.sdc
 
-# liberty warnings about arcs from output pins in the kit
+# kit liberty warnings: arcs from output pins, and RVT arcs that differ between corners
 suppress_message STA 1212
 suppress_message STA 1111
 
@@ -131,45 +131,4 @@ proc check_supplies {} {
       error "supply net $net is not whole: $message"
     }
   }
-}
-
-# Buffers that repair adds join no group, and a legalizer keeps every non-member out of the
-# lane regions. A cell placed inside a lane's region, or in the core margin beside it as port
-# buffers are, joins that lane's group first.
-proc adopt_into_regions {} {
-  set block [ord::get_db_block]
-  set margin [expr {3 * [$block getDbUnitsPerMicron]}]
-  set core [$block getCoreArea]
-  set regions {}
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region ne "NULL"} {
-      foreach box [$region getBoundaries] {
-        lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-      }
-    }
-  }
-  set adopted 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set inside [expr {$x >= [$core xMin] && $x <= [$core xMax] && $y >= [$core yMin] && $y <= [$core yMax]}]
-    set distance [expr {$inside ? 0 : $margin}]
-    foreach item $regions {
-      lassign $item x0 y0 x1 y1 group
-      set away [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
-      if {$away <= $distance} {
-        set distance $away
-        set nearest $group
-      }
-    }
-    if {$nearest ne ""} {
-      $nearest addInst $inst
-      incr adopted
-    }
-  }
-  puts "$adopted cells joined the lane groups"
 }
