@@ -415,10 +415,10 @@ Quantity                Value
 ======================= ==========================
 standard-cell area      9,763 um2
 SRAM area               2,167 um2 (6 x 16.72 x 21.6 um)
-core area               22,198 um2
-core utilization        53.7%
-die                     192.672 x 120.420 um
-core                    189.432 x 117.180 um
+core area               22,096 um2
+core utilization        54.0%
+die                     192.240 x 120.150 um
+core                    189.000 x 116.910 um
 ======================= ==========================
 
 The lanes stand as six columns side by side, each in front of its own group
@@ -428,7 +428,7 @@ the south, the chain runs north, and ``v_ins`` leaves each column at its north
 end into a band along the north edge. The band holds the summer, the arm
 stage, the register port and its synchronizers, and the network-link
 registers under their pins. It is sized for its cells at the band density and
-is 21 um high at this size. The sequencer stands at the centre of the south
+is 21.3 um high at this size. The sequencer stands at the centre of the south
 edge beside the valid and step pins.
 
 The six SRAMs stand in one row at one height, at mid-height of the columns

@@ -74,6 +74,50 @@ The cells that fail are repair buffers, many of them on the nets of the
 SRAM pins. Their cause is not yet found; the soft blockages beside each
 macro's pin edge and the lane regions are the first suspects. The third run
 at 6 threads had placed every cell. The thread count changes global placement,
-so the result of this stage is not yet robust. Until it is, the CI gate stops
-after scan stitching (``07_scan_stitch.odb``), which passed the floorplan and
-scan check there.
+so the result of this stage was not robust. The CI gate stops after scan
+stitching (``07_scan_stitch.odb``), as the flow's gate requires no more, and
+pins 6 threads.
+
+flow, fourth
+------------
+
+Two changes to the flow closed most of the gap. Global placement no longer
+runs timing-driven: its repair buffers joined no lane region and collected in
+the north band, far from their loads, and the stage took 24 minutes. The lane
+regions, which are made of several boxes, are released before legalization,
+since the legalizer moved cells up to 70 um inside them and doubled the wire
+length. The regions stay in the database as the record of the columns. A
+clean ``make place`` at 6 threads took about 17 minutes, and a second clean
+checkout (the CI run at the same commit, then ``make place``) gave the same
+cells and the same WNS and TNS, and passed the floorplan and scan check on the
+detailed placement too.
+
+=========================== ============= =============
+Figure                      third         fourth
+=========================== ============= =============
+die um                      192.672 x     192.240 x
+                            120.420       120.150
+core utilization, floorplan 53.7%         54.0%
+cells                       77,249        77,252
+utilization (core)          57.6%         57.8%
+WNS ps                      -242.1        -12.3
+TNS ps                      -51,172       -15.5
+=========================== ============= =============
+
+Worst slack by group in ``08_detail_place.rpt``::
+
+    arm_stage  u_arm/arm_22[2]            -> full_sum_23[14]       -12.35
+    lanes      g_lane[3].u_lane/forward_7 -> write_data[48]         57.17
+    sequencer  vi_step                    -> u_seq.step_open       101.01
+    outputs    u_arm/ns_arm_voltage[22]   -> ns_arm_voltage[22]    237.18
+    summer     g_lane[5].u_lane/v_ins[22] -> u_summer.row_carry_13 408.62
+
+The placed design is within the target of section 9 (WNS no worse than
+-50 ps), with ideal clocks and before timing repair. The one failing group is
+the arm stage's ``q_full`` multiplier tree (``full_sum_23``), fed from the
+arm index register through a fanout of about 50. Still open from this run:
+global placement stacks about 1,300 cells of each lane on its SRAM, and
+legalization then pushes them out into dense rings at the macros' pin edges,
+a routing risk that a lower overflow target, a higher density, hard blockages
+and a cut region did not cure. Hold at FF reads -18 ps before parasitics and
+the clock tree.

@@ -14,6 +14,7 @@ synth-keep5000   synthesis        -40 (1,3)  -0.59 (1)  --     --       --    11
 place-keep0      global placement --         --         --     --       --    14,637 (2)
 flow, second     detail placement -459.0     -151.4     --     --       --    10,400 + 2,167
 flow, third      detail placement -242.1     -51.2      --     --       --    10,610 + 2,167
+flow, fourth     detail placement -12.3      -0.016     --     --       --    10,612 + 2,167
 ================ ================ ========== ========== ====== ======== ===== ===============
 
 (1) Synthesized netlist, no wires, no scan flops. (2) Cells and SRAMs from
