@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage 07_scan_stitch
+open_stage 08_scan_stitch
 read_constraints
 set_dont_use $::env(PLACE_DONT_USE)
 source $platform/fastroute.tcl
@@ -28,7 +28,7 @@ check_macros
 global_connect
 check_supplies
 check_constrained
-save_stage 08_detail_place
+save_stage 09_detail_place
 
 # timing at the slow corner, mode func
 # The report holds scan_en and test_mode low as sign-off's mode func does. The database was
@@ -37,7 +37,7 @@ file mkdir $build/reports
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
-set report $build/reports/08_detail_place.rpt
+set report $build/reports/09_detail_place.rpt
 
 # Paths are grouped by the unit that holds their endpoint. A unit that synthesis flattened
 # names its cells with a dot after the instance name, a kept one with a slash.

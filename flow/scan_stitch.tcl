@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage 06_global_place
+open_stage 07_clone_broadcast
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -75,6 +75,23 @@ proc synchronizer_first_stage {inst} {
   regexp {(^|[./])u_(req|ack)_sync[./]stage1} [$inst getName]
 }
 
+proc remove_dead_driver {net} {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} return
+  set input NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {$input ne "NULL"} {
+    remove_dead_driver $input
+  }
+}
+
 # Sixteen chains share the clk flops, each a column of the core in order of x, and one chain
 # takes the cfg_clk flops.
 set core_flops {}
@@ -136,17 +153,12 @@ foreach flops $chains {
     set net [output_net $inst]
   }
 
-  # The netlist ties scan_out low until the chains exist. The tie cell goes once it drives nothing.
+  # The netlist ties scan_out low, through a buffer, until the chains exist. The tie and the
+  # buffer go once they drive nothing.
   set tie [$scan_out getNet]
   if {$tie ne "NULL"} {
     $scan_out disconnect
-    if {![llength [$tie getBTerms]] && [llength [$tie getITerms]] == 1} {
-      set driver [lindex [$tie getITerms] 0]
-      if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$driver getInst]
-        odb::dbNet_destroy $tie
-      }
-    }
+    remove_dead_driver $tie
   }
   $scan_out connect $net
   puts "scan chain $chain: [llength $flops] flops from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
@@ -162,4 +174,4 @@ foreach inst [$block getInsts] {
 read_constraints
 check_constrained
 
-save_stage 07_scan_stitch
+save_stage 08_scan_stitch

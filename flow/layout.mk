@@ -1,0 +1,43 @@
+# floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 1.62
+export NORTH_BAND = 15
+export BAND_DENSITY = 0.5
+export SRAM_HEIGHT_FRACTION = 0.42
+export SRAM_PIN_CLEARANCE = 3.0
+export MACRO_HALO = 1.08
+
+# placement
+export PLACE_DENSITY = 0.66
+export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL
+
+# broadcast cloning
+# Lane copies come first, since their clones load the next-arm bus.
+export BROADCAST_FLOPS = u_lane/arm_(i0|s|kc|q_full|charging)\y u_arm/bus_(i0|s|kc|q_full|charging)\y
+export BROADCAST_LIMIT = 16
+
+# scan
+export SCAN_CHAINS_CORE = 16
+export SCAN_CHAINS_CONFIG = 1
+export SCAN_CHAIN_LIMIT = 700
+
+# clock tree
+# Clock wires run on M5 and above, so the tree is estimated with M5's resistance.
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+
+# timing repair
+# Repair may use SLVT, which placement and the tree do not. Margins are in ps.
+export REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+export SETUP_MARGIN = 5
+export HOLD_MARGIN = 20
+export SLVT_SHARE_MAX = 30
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_ROUTING_LAYER = M7
+export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
