@@ -8,7 +8,7 @@ RUN ?= flow
 BUILD := build/$(RUN)
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
-include flow/config.mk
+include flow/config.mk flow/layout.mk
 
 export PROJECT_ROOT FLOW_HOME PLATFORM_DIR NUM_CORES RTL_FILES
 export BUILD := $(PROJECT_ROOT)/$(BUILD)
@@ -19,9 +19,11 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NICKNAME)/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 SDC := constraints/func.sdc constraints/mmcs.sdc
-COMMON := flow/config.mk flow/setup.tcl $(SDC)
+COMMON := flow/config.mk flow/layout.mk flow/setup.tcl $(SDC)
 
-.PHONY: all synth floorplan tapcell pdn scan_swap global_place scan_stitch place
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan tapcell pdn scan_swap global_place clone_broadcast scan_stitch place
+.PHONY: cts repair_timing global_route detail_route final
 .PHONY: check-floorplan test-check-floorplan clean FORCE
 all: place
 
@@ -31,8 +33,14 @@ tapcell: $(BUILD)/03_tapcell.odb
 pdn: $(BUILD)/04_pdn.odb
 scan_swap: $(BUILD)/05_scan_swap.odb
 global_place: $(BUILD)/06_global_place.odb
-scan_stitch: $(BUILD)/07_scan_stitch.odb
-place: $(BUILD)/08_detail_place.odb
+clone_broadcast: $(BUILD)/07_clone_broadcast.odb
+scan_stitch: $(BUILD)/08_scan_stitch.odb
+place: $(BUILD)/09_detail_place.odb
+cts: $(BUILD)/10_cts.odb
+repair_timing: $(BUILD)/11_repair_timing.odb
+global_route: $(BUILD)/12_global_route.odb
+detail_route: $(BUILD)/13_detail_route.odb
+final: $(BUILD)/14_final.odb
 
 # A stage reruns when the hash of its inputs changes. Each key file is rewritten only when
 # its content differs, so make sees a new date exactly then.
@@ -59,60 +67,56 @@ $(BUILD)/01_synth.v: $(BUILD)/01_synth.key
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/asap7/$(DESIGN_NICKNAME)/base/synth_stat.txt $(BUILD)/01_synth_stat.txt
 
-# floorplan
-$(BUILD)/02_floorplan.key: $(BUILD)/01_synth.v FORCE
-	$(call key,$(BUILD)/01_synth.v $(COMMON) flow/floorplan.tcl)
+# layout stages, each reading the database of the one before
+# A stage's key covers that database, the shared settings and its own script.
+define layout_stage
+$$(BUILD)/$(2).key: $$(BUILD)/$(1) FORCE
+	$$(call key,$$(BUILD)/$(1) $$(COMMON) flow/$(3).tcl)
 
-$(BUILD)/02_floorplan.odb: $(BUILD)/02_floorplan.key
-	$(call stage,02_floorplan,floorplan)
+$$(BUILD)/$(2).odb: $$(BUILD)/$(2).key
+	$$(call stage,$(2),$(3))
+endef
 
-# taps and power grid
-$(BUILD)/03_tapcell.key: $(BUILD)/02_floorplan.odb FORCE
-	$(call key,$(BUILD)/02_floorplan.odb $(COMMON) flow/tapcell.tcl)
+$(eval $(call layout_stage,01_synth.v,02_floorplan,floorplan))
+$(eval $(call layout_stage,02_floorplan.odb,03_tapcell,tapcell))
+$(eval $(call layout_stage,03_tapcell.odb,04_pdn,pdn))
+$(eval $(call layout_stage,04_pdn.odb,05_scan_swap,scan_swap))
+$(eval $(call layout_stage,05_scan_swap.odb,06_global_place,global_place))
+$(eval $(call layout_stage,06_global_place.odb,07_clone_broadcast,clone_broadcast))
+$(eval $(call layout_stage,07_clone_broadcast.odb,08_scan_stitch,scan_stitch))
+$(eval $(call layout_stage,08_scan_stitch.odb,09_detail_place,detail_place))
+$(eval $(call layout_stage,09_detail_place.odb,10_cts,cts))
+$(eval $(call layout_stage,10_cts.odb,11_repair_timing,repair_timing))
+$(eval $(call layout_stage,11_repair_timing.odb,12_global_route,global_route))
+$(eval $(call layout_stage,12_global_route.odb,13_detail_route,detail_route))
+$(eval $(call layout_stage,13_detail_route.odb,14_final,final))
 
-$(BUILD)/03_tapcell.odb: $(BUILD)/03_tapcell.key
-	$(call stage,03_tapcell,tapcell)
+# GDS
+# KLayout reads the LEFs relative to the DEF's folder, so its technology file is written
+# beside the DEF. The kit ships no layout for the SRAM, whose cell stays empty.
+PYTHON_EXE ?= python3
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+.PHONY: gds
+gds: $(BUILD)/mmcs.gds
 
-$(BUILD)/04_pdn.key: $(BUILD)/03_tapcell.odb FORCE
-	$(call key,$(BUILD)/03_tapcell.odb $(COMMON) flow/pdn.tcl)
-
-$(BUILD)/04_pdn.odb: $(BUILD)/04_pdn.key
-	$(call stage,04_pdn,pdn)
-
-# scan flops, placement and chains
-$(BUILD)/05_scan_swap.key: $(BUILD)/04_pdn.odb FORCE
-	$(call key,$(BUILD)/04_pdn.odb $(COMMON) flow/scan_swap.tcl)
-
-$(BUILD)/05_scan_swap.odb: $(BUILD)/05_scan_swap.key
-	$(call stage,05_scan_swap,scan_swap)
-
-$(BUILD)/06_global_place.key: $(BUILD)/05_scan_swap.odb FORCE
-	$(call key,$(BUILD)/05_scan_swap.odb $(COMMON) flow/global_place.tcl)
-
-$(BUILD)/06_global_place.odb: $(BUILD)/06_global_place.key
-	$(call stage,06_global_place,global_place)
-
-$(BUILD)/07_scan_stitch.key: $(BUILD)/06_global_place.odb FORCE
-	$(call key,$(BUILD)/06_global_place.odb $(COMMON) flow/scan_stitch.tcl)
-
-$(BUILD)/07_scan_stitch.odb: $(BUILD)/07_scan_stitch.key
-	$(call stage,07_scan_stitch,scan_stitch)
-
-$(BUILD)/08_detail_place.key: $(BUILD)/07_scan_stitch.odb FORCE
-	$(call key,$(BUILD)/07_scan_stitch.odb $(COMMON) flow/detail_place.tcl)
-
-$(BUILD)/08_detail_place.odb: $(BUILD)/08_detail_place.key
-	$(call stage,08_detail_place,detail_place)
+$(BUILD)/mmcs.gds: $(BUILD)/14_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mmcs -rd in_def=$(BUILD)/14_final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 # floorplan and scan targets
-check-floorplan: $(BUILD)/08_detail_place.odb
-	FLOORPLAN_DB=$(BUILD)/02_floorplan.odb PLACED_DB=$(BUILD)/08_detail_place.odb SETTINGS=flow/config.mk \
+check-floorplan: $(BUILD)/09_detail_place.odb
+	FLOORPLAN_DB=$(BUILD)/02_floorplan.odb PLACED_DB=$(BUILD)/09_detail_place.odb SETTINGS=flow/layout.mk \
 		$(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # The check must fail on a placement whose pins stand on the wrong edge.
 test-check-floorplan:
 	@mkdir -p $(BUILD)
-	@if FLOORPLAN_DB=tests/cases/pin_side/placed.def PLACED_DB=tests/cases/pin_side/placed.def SETTINGS=flow/config.mk \
+	@if FLOORPLAN_DB=tests/cases/pin_side/placed.def PLACED_DB=tests/cases/pin_side/placed.def SETTINGS=flow/layout.mk \
 		$(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl > $(BUILD)/pin_side.log 2>&1; then \
 		cat $(BUILD)/pin_side.log; echo "check passed a wrong pin side"; exit 1; fi
 	@grep -q '^FAIL pins/side vi_event\[0\]' $(BUILD)/pin_side.log || { cat $(BUILD)/pin_side.log; exit 1; }
@@ -129,18 +133,18 @@ SIGNOFF_OUT := build/signoff-ci
 .PHONY: ci ci-function ci-model ci-floorplan ci-early
 # The gate runs the flow through global placement and scan stitching, and holds that
 # database to the floorplan and scan targets and to early sign-off.
-CI_DB := $(BUILD)/07_scan_stitch.odb
+CI_DB := $(BUILD)/08_scan_stitch.odb
 ci: ci-function ci-model ci-floorplan test-check-floorplan ci-early
 
 ci-function:
-	signoff run signoff/mmcs.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/mmcs.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
 
 ci-model:
 	python3 -m unittest discover -s model
 	python3 model/gen_vectors.py --check
 
 ci-floorplan: $(CI_DB)
-	FLOORPLAN_DB=$(BUILD)/02_floorplan.odb PLACED_DB=$(CI_DB) SETTINGS=flow/config.mk \
+	FLOORPLAN_DB=$(BUILD)/02_floorplan.odb PLACED_DB=$(CI_DB) SETTINGS=flow/layout.mk \
 		$(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 ci-early: $(CI_DB)
@@ -148,6 +152,9 @@ ci-early: $(CI_DB)
 
 # layout picture for the README, from the placed database
 .PHONY: picture
-picture: $(BUILD)/08_detail_place.odb
-	BOXES=$(BUILD)/boxes.txt $(OPENROAD) -no_init -exit -threads 1 <(echo "read_db $(BUILD)/08_detail_place.odb; source scripts/layout_boxes.tcl") > $(BUILD)/logs/picture.log 2>&1
+picture: $(BUILD)/09_detail_place.odb
+	BOXES=$(BUILD)/boxes.txt $(OPENROAD) -no_init -exit -threads 1 <(echo "read_db $(BUILD)/09_detail_place.odb; source scripts/layout_boxes.tcl") > $(BUILD)/logs/picture.log 2>&1
 	klayout -zz -rd boxes=$(BUILD)/boxes.txt -rd picture=doc/layout.png -r scripts/layout_picture.py
+
+# checks of the project's own, one fragment each
+include $(sort $(wildcard mk/*.mk))

@@ -120,13 +120,13 @@ set_false_path -hold -from [get_pins u_regbank.read_hold*/CLK] -to [get_clocks c
 # rst_n and cfg_rst_n assert and release at any time. In its own domain each reset enters a
 # two-flop synchronizer, and only the wire to the first stage is bounded. Every path into the
 # other domain is bounded alike, to the synchronizer there and, with test_mode set, to the
-# flops behind it. Each bound is half the period of the clock that the port's input delay
-# counts from.
-set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period}] -from [get_ports rst_n] -to [get_pins u_core_reset.stage1*/D]
+# flops behind it. Each bound is one period of the clock that the port's input delay counts
+# from. The input delay follows the tree's mean arrival, which the bound includes.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to [get_pins u_core_reset.stage1*/D]
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_core_reset.stage1*/D]
-set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period}] -from [get_ports rst_n] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks cfg_clk]
-set_max_delay -ignore_clock_latency [expr {0.5 * $cfg_clk_period}] -from [get_ports cfg_rst_n] -to [get_pins u_cfg_reset.stage1*/D]
+set_max_delay -ignore_clock_latency $cfg_clk_period -from [get_ports cfg_rst_n] -to [get_pins u_cfg_reset.stage1*/D]
 set_false_path -hold -from [get_ports cfg_rst_n] -to [get_pins u_cfg_reset.stage1*/D]
-set_max_delay -ignore_clock_latency [expr {0.5 * $cfg_clk_period}] -from [get_ports cfg_rst_n] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $cfg_clk_period -from [get_ports cfg_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks clk]

@@ -62,7 +62,13 @@ proc read_constraints {} {
   if {[llength $::sdc_warnings]} {
     error "constraints name objects that do not exist: [join $::sdc_warnings {; }]"
   }
+
+  # Scan enable and test mode switch only in mode shift, whose clock is ten times slower. The
+  # flow leaves them free, so that shift paths get hold repair, but drops their setup checks
+  # against the functional clock. Sign-off's mode shift times them.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
   source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }

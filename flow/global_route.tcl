@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage 11_repair_timing
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $platform/fastroute.tcl
+set_dont_use $::env(REPAIR_DONT_USE)
+file mkdir $build/reports
+
+# global route
+# Overflow stops the stage: global_route fails unless it routes every net within capacity.
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/12_congestion.rpt -verbose
+
+# repair on global-route parasitics
+# Cells that repair adds or moves are routed again incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -skip_crit_vt_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/12_congestion_repair.rpt
+
+# antennas
+# The kit's technology LEF states no antenna rules, so the check reports what it can.
+check_antennas -verbose
+
+check_placement -verbose
+global_connect
+check_supplies
+save_stage 12_global_route
+
+# timing on global-route parasitics
+set report $build/reports/12_global_route.rpt
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_checks -corner slow -path_delay max -format end -group_path_count 10 > $report
+report_checks -corner fast -path_delay min -format end -group_path_count 10 >> $report
+report_checks -corner slow -path_delay max -fields {slew cap fanout} >> $report
+report_tns -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
