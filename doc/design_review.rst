@@ -70,8 +70,9 @@ Review of the plan
        ends.
      - ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both`` (after each core reset a step with every duty 0
        returns ``vi_vcap = 0`` for all 192 submodules of every lane, and both
-       ports are used in the first cycle after the clear), the four-state
-       reset simulation (planned, not yet written)
+       ports are used in the first cycle after the clear), ``make xstate``
+       (the same zero-duty step in four-state simulation gives known zeros on
+       every output)
    * - R5
      - ``kC`` of arm 0 is written at cycle 100 of step n, after arm 0 closed
        at about cycle 53. In step n+1 code 01 used the new ``kC`` while codes
@@ -93,7 +94,9 @@ Review of the plan
      - serious
      - Every clock gate's enable includes the synchronized reset of its
        domain.
-     - the four-state reset simulation (planned, not yet written), ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both`` from a random start
+     - ``make xstate`` (four-state Icarus simulation: 1,770 reset bits in 172
+       registers known at the end of reset, no output unknown; it fails on a
+       copy whose arm-table gate enable lacks the reset, ``make test-xstate``), ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both`` from a random start
        state, ``gatesim`` (not yet run)
    * - R7
      - The core acknowledges a read at 0 ns, the ``cfg_clk`` synchronizer
