@@ -134,7 +134,7 @@ SIGNOFF_OUT := build/signoff-ci
 # The gate runs the flow through global placement and scan stitching, and holds that
 # database to the floorplan and scan targets and to early sign-off.
 CI_DB := $(BUILD)/08_scan_stitch.odb
-ci: ci-function ci-model ci-floorplan test-check-floorplan ci-early
+ci: ci-function ci-model xstate test-xstate ci-floorplan test-check-floorplan ci-early
 
 ci-function:
 	signoff run signoff/mmcs.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
