@@ -19,7 +19,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NICKNAME)/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 SDC := constraints/func.sdc constraints/mmcs.sdc
-COMMON := flow/config.mk flow/layout.mk flow/setup.tcl $(SDC)
+COMMON := flow/config.mk flow/setup.tcl $(SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan tapcell pdn scan_swap global_place clone_broadcast scan_stitch place
@@ -46,8 +46,14 @@ final: $(BUILD)/14_final.odb
 # its content differs, so make sees a new date exactly then.
 define key
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) | sed 's| .*/| |' > $@.new
+	@{ sha256sum $(1) | sed 's| .*/| |'; $(2) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# the lines of flow/layout.mk that a stage's scripts read
+define settings
+grep -ohE 'env\([A-Z0-9_]+\)' flow/$(1).tcl flow/setup.tcl $(PLATFORM_DIR)/fastroute.tcl | sort -u \
+	| sed -E 's/env\((.*)\)/^export \1 /' | { grep -f - flow/layout.mk || true; };
 endef
 
 # each stage is one openroad session that reads the previous database and writes its own
@@ -68,10 +74,11 @@ $(BUILD)/01_synth.v: $(BUILD)/01_synth.key
 	cp $(ORFS_WORK)/reports/asap7/$(DESIGN_NICKNAME)/base/synth_stat.txt $(BUILD)/01_synth_stat.txt
 
 # layout stages, each reading the database of the one before
-# A stage's key covers that database, the shared settings and its own script.
+# A stage's key covers that database, the shared scripts and constraints, its own script
+# and the settings that these read.
 define layout_stage
 $$(BUILD)/$(2).key: $$(BUILD)/$(1) FORCE
-	$$(call key,$$(BUILD)/$(1) $$(COMMON) flow/$(3).tcl)
+	$$(call key,$$(BUILD)/$(1) $$(COMMON) flow/$(3).tcl,$$(call settings,$(3)))
 
 $$(BUILD)/$(2).odb: $$(BUILD)/$(2).key
 	$$(call stage,$(2),$(3))
@@ -149,6 +156,22 @@ ci-floorplan: $(CI_DB)
 
 ci-early: $(CI_DB)
 	signoff run signoff/mmcs.toml --early $(CI_DB) --out $(SIGNOFF_OUT)/early
+
+# sign-off
+# The command judges the GDS and the final database in both modes. The project's own checks
+# follow, each with its failing case, whatever the verdict. Every result is listed at the end.
+SIGNOFF_CHECKS := check-floorplan test-check-floorplan check-layout test-check-layout \
+	scan-shift test-scan-shift gate-latency test-gate-latency xstate test-xstate
+.PHONY: signoff
+signoff: $(BUILD)/mmcs.gds
+	@status=0; \
+	signoff run signoff/mmcs.toml -D run=$(RUN) -j $(NUM_CORES) --out build/signoff/$(RUN) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
+	tail -1 $(BUILD)/logs/signoff.log; \
+	for check in $(SIGNOFF_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(BUILD)/logs/$$check.log 2>&1; then echo "PASS $$check"; \
+		else echo "FAIL $$check (log $(BUILD)/logs/$$check.log)"; status=1; fi; \
+	done; \
+	exit $$status
 
 # layout picture for the README, from the placed database
 .PHONY: picture

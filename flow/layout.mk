@@ -30,10 +30,12 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 
 # timing repair
-# Repair may use SLVT, which placement and the tree do not. Margins are in ps.
+# Repair may use SLVT, which placement and the tree do not. Margins are in ps. A hold margin
+# of 20 ps put a buffer on nearly every scan input (14,900 buffers); 8 ps covers the
+# difference between the flow's placement parasitics and extraction.
 export REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 export SETUP_MARGIN = 5
-export HOLD_MARGIN = 20
+export HOLD_MARGIN = 8
 export SLVT_SHARE_MAX = 30
 
 # routing
