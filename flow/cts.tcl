@@ -93,6 +93,67 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM clock delay
+# The SRAMs hang on leaves of the ungated tree, which reach them 60 to 150 ps before the gated
+# leaves reach the lane flops around them, so that read data needs hold buffers at every flop
+# that takes it. Buffers ahead of each SRAM's clock pin bring its slow-corner arrival to
+# within 15 ps of the mean at the flops that drive or take its pins.
+proc neighbour_arrival {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
+    foreach other [$net getITerms] {
+      set flop [$other getInst]
+      if {$flop eq $inst || ![[$flop getMaster] isSequential]} continue
+      set clock_pin [get_pins -quiet "[$flop getName]/CLK"]
+      if {$clock_pin eq ""} continue
+      set sum [expr {$sum + [get_property $clock_pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no flop found beside SRAM [$inst getName]"
+  }
+  expr {$sum / $count}
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set target [neighbour_arrival $inst]
+  incr index
+  set box [$inst getBBox]
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -2.0 : 2.0}]
+  set location [list [expr {$pin_x + round($side * 1000)}] $pin_y]
+  set buffers 0
+  while {[set arrival [get_property [get_pins $name/clk] arrival_max_rise]] < $target - 15.0} {
+    if {$buffers == $::env(SRAM_CLOCK_DELAY_MAX)} {
+      error "SRAM $name clock pin still [expr {$target - $arrival}] ps early after $buffers buffers"
+    }
+    set pin [$inst findITerm clk]
+    set source [$pin getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_delay_${index}_$buffers"]
+    set delayed [odb::dbNet_create $block "sram_clock_delayed_${index}_$buffers"]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $delayed
+    $pin disconnect
+    $pin connect $delayed
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    incr buffers
+  }
+  puts [format "SRAM %s clock at %.1f ps, flops beside it at %.1f ps, %d buffers" $name $arrival $target $buffers]
+}
+detailed_placement
+check_placement -verbose
+
 global_connect
 check_supplies
 save_stage 10_cts

@@ -8,8 +8,7 @@ file mkdir $build/reports
 if {![grt::have_routes]} {
   error "the database holds no global route"
 }
-detailed_route -output_drc $build/reports/13_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $build/reports/13_route_drc.rpt -verbose 1
 set file [open $build/reports/13_route_drc.rpt]
 puts "detailed route: [regexp -all {violation type} [read $file]] violations"
 close $file

@@ -28,6 +28,8 @@ export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_DELAY_MAX = 10
 
 # timing repair
 # Repair may use SLVT, which placement and the tree do not. Margins are in ps. A hold margin
