@@ -50,10 +50,11 @@ define key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# the lines of flow/layout.mk that a stage's scripts read
+# the values of the flow/layout.mk settings that a stage's scripts read, overrides included
 define settings
 grep -ohE 'env\([A-Z0-9_]+\)' flow/$(1).tcl flow/setup.tcl $(PLATFORM_DIR)/fastroute.tcl | sort -u \
-	| sed -E 's/env\((.*)\)/^export \1 /' | { grep -f - flow/layout.mk || true; };
+	| sed -E 's/env\((.*)\)/\1/' | while read name; do \
+		if grep -q "^export $$name " flow/layout.mk; then echo "$$name = $$(printenv $$name)"; fi; done;
 endef
 
 # each stage is one openroad session that reads the previous database and writes its own

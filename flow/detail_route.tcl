@@ -8,7 +8,7 @@ file mkdir $build/reports
 if {![grt::have_routes]} {
   error "the database holds no global route"
 }
-detailed_route -output_drc $build/reports/13_route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/13_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 set file [open $build/reports/13_route_drc.rpt]
 puts "detailed route: [regexp -all {violation type} [read $file]] violations"
 close $file

@@ -44,4 +44,6 @@ export SLVT_SHARE_MAX = 30
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
+# the router's own default; a first pass may stop earlier and keep the violations left
+export DETAIL_ROUTE_ITERATIONS = 64
 export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
