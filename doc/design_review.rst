@@ -97,7 +97,8 @@ Review of the plan
      - ``make xstate`` (four-state Icarus simulation: 1,770 reset bits in 172
        registers known at the end of reset, no output unknown; it fails on a
        copy whose arm-table gate enable lacks the reset, ``make test-xstate``), ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both`` from a random start
-       state, ``gatesim`` (not yet run)
+       state, ``gatesim`` (passed on the detailed placement of run flow,
+       fifth: 22 items, both netlists, random and all-ones starts)
    * - R7
      - The core acknowledges a read at 0 ns, the ``cfg_clk`` synchronizer
        captures it at 2 ns and ``rst_n`` falls at 3 ns. ``reg_ack`` still
@@ -156,7 +157,8 @@ network link.
        two-flop synchronizer of its domain before any synchronous-reset flop
        or clock-gate enable. The minimum reset length of 40 ns lets both
        synchronizers of either domain see it.
-     - ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both``, ``crossings`` (not yet run)
+     - ``test=reset_core``, ``test=reset_cfg`` and ``test=reset_both``, ``crossings`` (passed on the detailed
+       placement of run flow, fifth, 8 items)
    * - 2
      - No rule said which step a terminal voltage belongs to. A word
        registered in the cycle of the step strobe could be used in either

@@ -421,6 +421,23 @@ die                     192.240 x 120.150 um
 core                    189.000 x 116.910 um
 ======================= ==========================
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the first full layout pass on, and so is the outline
+that 54% utilization gives it. The outline below is fixed. Sign-off holds the
+die area to it as a goal.
+
+============= ================ ================ ==============
+Outline       Width            Height           Area
+============= ================ ================ ==============
+die           192.240 um       120.150 um       23,097.6 um2
+core          189.000 um       116.910 um       22,096.0 um2
+============= ================ ================ ==============
+
+The die is 1.6:1. A later change to the RTL needs a reason from a report, a
+review or a failing test, and its commit names that reason.
+
 The lanes stand as six columns side by side, each in front of its own group
 of valve-interface pins on the south edge, so that no lane's wires pass
 another lane. A region holds each lane's cells in its column. Events enter at

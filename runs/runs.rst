@@ -21,5 +21,23 @@ flow, fourth     detail placement -12.3      -0.016     --     --       --    10
 the synthesis report. (3) The worst path is from ``test_mode``, held at 0 in
 sign-off's mode ``func``; the worst path between registers had 15.8 ps.
 
+Runs of the first full pass have a propagated clock tree. Their slack is
+from the stage named, mode ``func``, SS for setup and FF for hold, with
+placement or global-route parasitics as the stage gives.
+
+================ ================== ========= ========= ======== ========== ========== ===========
+Run              Stage reached      WNS ps    TNS ps    Hold ps  Overflow   Hold buf.  Cells
+================ ================== ========= ========= ======== ========== ========== ===========
+flow, fifth      global route (3)   +5.1 (1)  0 (1)     -9.3 (1) stopped    14,894 (4) 94,184
+flow2            global route       -11.4     -23.7     +7.6     0          7,633      86,847 (2)
+flow3            global route       -13.7     -18.2     +6.3     0          8,971      88,201 (2)
+================ ================== ========= ========= ======== ========== ========== ===========
+
+(1) After repair, placement parasitics. (2) After repair at placement.
+(3) Stopped in global routing's overflow iterations. (4) Counted in the
+database. The others are the repair stage's own report; repair on
+global-route parasitics added 958 (flow2) and 730 (flow3).
+
 Records: synth-size (cell count and ``LANES``), place-first (the first
-placements and the remaining timing gap).
+placements and the remaining timing gap), first-pass (broadcast cloning, clock
+tree, repair, routing and sign-off).

@@ -1,0 +1,103 @@
+First full pass
+===============
+
+These runs take the full block past placement: broadcast cloning, clock
+tree, timing repair, routing, GDS and sign-off. Each names its build folder
+(``RUN``). Slack figures are from the flow's own reports at the stage named,
+mode ``func`` with ``scan_en`` and ``test_mode`` held at 0.
+
+flow, fifth
+-----------
+
+The first pass through the new stages, on the lane copies cloned with
+buffers counted but inverters taken as endpoints (216 flops over 16
+endpoints, 224 copies).
+
+* The first timing repair after the tree started from a setup WNS of
+  -1,314 ps with 8,677 failing endpoints, the worst a scan enable pin fed
+  from ``scan_en`` at the 1 ns clock. ``scan_en`` and ``test_mode`` switch only
+  in mode ``shift``, whose clock has 10 ns, so the flow now drops their
+  setup checks and keeps their hold checks. Sign-off's mode ``shift`` times
+  them.
+* The reset inputs' bound of half a period failed by up to 148 ps after
+  the tree, since their input delay now follows the tree's mean arrival (about
+  300 ps). The bound is now one period.
+* With both fixed, repair met setup (+5.1 ps) and reported hold within its
+  20 ps margin but for -9.3 ps at one scan input. The database then held
+  14,894 hold buffers, 7,370 of them driving a scan input directly, and the
+  block had grown to 94,184 cells.
+* Global routing of that database was still removing overflow at extra
+  iteration 54 of 100 after 40 minutes and was stopped.
+* The layout check found 153 of 735 broadcast flops still over 16
+  endpoints, up to 28: their endpoints sat behind inverters.
+
+flow2
+-----
+
+Cloning now counts through inverters and gives each copy an inverter for
+the endpoints that were behind one, and leaves one endpoint for the scan
+successor: 230 flops over 15 endpoints, 317 copies, 386 inverters, largest
+count 38. The hold margin is 8 ps.
+
+=========================================== ==================
+Figure                                      flow2
+=========================================== ==================
+detail placement, setup WNS (ideal clocks)  -80.9 ps (1)
+cells after repair                          86,847
+hold buffers from repair (rsz report)       7,633, +4.1% area
+SLVT after repair                           58 cells
+setup / hold after repair (placement RC)    0.0 ps / +6.7 ps
+global route overflow                       0, after 47 extra iterations (12 min)
+global route usage M2 / M3 / M4             46.2% / 48.5% / 23.7%
+setup / hold after repair (global route RC) -11.4 ps (TNS -23.7 ps) / +7.6 ps
+=========================================== ==================
+
+(1) The next-arm bus flops are cloned too, and their copies stand beside
+the lane copies they feed, so that the path from ``vi_event_valid`` through
+the bus select to a copy's D pin crosses the die. Repair closed it.
+
+flow3
+-----
+
+The same database up to detailed placement, with the SRAM clock pins
+delayed by two to five BUFx4 each to the mean slow-corner arrival of the
+flops beside them (within 15 ps). Repair then inserted 8,971 hold buffers
+(rsz report), more than flow2, so the SRAM read paths were not what drove
+hold repair. Most hold buffers in both runs sit on scan inputs.
+
+Detailed routing
+----------------
+
+The router's first run (``flow2r``: the database of flow2 after global
+routing, all 64 iterations allowed, 6 threads) took 62 minutes for its
+first iteration and ended it with 45,194 violations and 23.7 GB of memory.
+Run beside a second router it left 3 GB free, and it was stopped in its
+second iteration. The passes below stop after four iterations
+(``DETAIL_ROUTE_ITERATIONS=4`` on make's command line), so that the first
+pass reaches GDS and sign-off within the session, with the violations left
+listed.
+
+``flow2q`` routes the global route of flow2 with 8 threads, ``flow3`` that of
+flow3 with 6. Both were started from their global-route databases with
+``make gds RUN=... DETAIL_ROUTE_ITERATIONS=4 -o .../12_global_route.odb``.
+
+Sign-off on the detailed placement
+----------------------------------
+
+Before routing, ``signoff run signoff/mmcs.toml -D layout=09_detail_place``
+judged the detailed placement of flow, fifth, in three parts (``--only``):
+
+============ ======= ==========================================================
+Check        Verdict Note
+============ ======= ==========================================================
+structure    PASS    14 constant outputs and 14 unread inputs listed (upper
+                     bits of ``reg_rdata`` and ``reg_wdata``); the first try
+                     found 17 ``scan_out`` nets with two drivers, the old tie
+                     buffers, now removed by scan stitching
+crossings    PASS    8 items, mode ``shift`` not searched
+equiv        PASS    6 items, 85 s, clones included, ``scan_en`` and
+                     ``test_mode`` at 0
+size         PASS    76,331 cells in the synthesized netlist
+gatesim      PASS    22 items, 476 s
+rtl          PASS    6 items, 570 s
+============ ======= ==========================================================
