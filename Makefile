@@ -174,10 +174,10 @@ signoff: $(BUILD)/mmcs.gds
 	done; \
 	exit $$status
 
-# layout picture for the README, from the placed database
+# layout picture for the README, from the final database
 .PHONY: picture
-picture: $(BUILD)/09_detail_place.odb
-	BOXES=$(BUILD)/boxes.txt $(OPENROAD) -no_init -exit -threads 1 <(echo "read_db $(BUILD)/09_detail_place.odb; source scripts/layout_boxes.tcl") > $(BUILD)/logs/picture.log 2>&1
+picture: $(BUILD)/14_final.odb
+	BOXES=$(BUILD)/boxes.txt $(OPENROAD) -no_init -exit -threads 1 <(echo "read_db $(BUILD)/14_final.odb; source scripts/layout_boxes.tcl") > $(BUILD)/logs/picture.log 2>&1
 	klayout -zz -rd boxes=$(BUILD)/boxes.txt -rd picture=doc/layout.png -r scripts/layout_picture.py
 
 # checks of the project's own, one fragment each

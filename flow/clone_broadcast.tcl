@@ -3,10 +3,20 @@ source [file join [file dirname [info script]] setup.tcl]
 open_stage 06_global_place
 
 set block [ord::get_db_block]
-set limit $::env(BROADCAST_LIMIT)
 
-proc is_repeater {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+# One endpoint of each flop is kept for its successor in the scan chain, stitched later.
+set limit [expr {$::env(BROADCAST_LIMIT) - 1}]
+
+# 0 for a buffer, 1 for an inverter, empty for any other cell
+proc repeater_inversion {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $name]} {
+    return 0
+  }
+  if {[regexp {^INV} $name]} {
+    return 1
+  }
+  return ""
 }
 
 proc output_pin {inst} {
@@ -22,31 +32,32 @@ proc output_net {inst} {
   [output_pin $inst] getNet
 }
 
-# endpoints behind the buffers of a net
-# Returns the endpoint pins and the buffers passed on the way. An inverter counts as an
-# endpoint, so that every endpoint keeps the flop's polarity.
-proc endpoints {net} {
+# endpoints behind the buffers and inverters of a net
+# Returns each endpoint pin with its polarity against the flop's output, and the repeaters
+# passed on the way.
+proc endpoints {net inverted} {
   set pins {}
-  set buffers {}
+  set repeaters {}
   if {[llength [$net getBTerms]]} {
     error "broadcast net [$net getName] reaches a port"
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[is_repeater $inst]} {
-      lassign [endpoints [output_net $inst]] below_pins below_buffers
-      lappend buffers $inst {*}$below_buffers
+    set inversion [repeater_inversion $inst]
+    if {$inversion ne ""} {
+      lassign [endpoints [output_net $inst] [expr {$inverted ^ $inversion}]] below_pins below_repeaters
+      lappend repeaters $inst {*}$below_repeaters
       lappend pins {*}$below_pins
     } else {
-      lappend pins $iterm
+      lappend pins [list $iterm $inverted]
     }
   }
-  list $pins $buffers
+  list $pins $repeaters
 }
 
-proc pin_location {iterm} {
-  set box [[$iterm getInst] getBBox]
+proc pin_location {pin} {
+  set box [[[lindex $pin 0] getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
@@ -93,6 +104,7 @@ proc centroid {pins} {
 # Lane copies are cloned first: their clones load the next-arm bus flops, which are judged after.
 set cloned 0
 set copies 0
+set inverters 0
 set worst 0
 set flops {}
 foreach inst [$block getInsts] {
@@ -106,14 +118,19 @@ foreach pattern [regexp -all -inline {\S+} $::env(BROADCAST_FLOPS)] {
     lassign $item name inst
     if {![regexp $pattern $name]} continue
     set net [output_net $inst]
-    lassign [endpoints $net] pins buffers
+    lassign [endpoints $net 0] pins repeaters
     set count [llength $pins]
     set worst [expr {max($worst, $count)}]
     if {$count <= $limit} continue
     set groups [expr {($count + $limit - 1) / $limit}]
 
-    # take the buffers out, then give each group a flop of its own
-    foreach buffer $buffers {
+    # take the repeaters out, then give each group a flop of its own, and an inverter for
+    # the endpoints that were behind an odd number of inverters
+    set inverter_master NULL
+    foreach buffer $repeaters {
+      if {[repeater_inversion $buffer]} {
+        set inverter_master [$buffer getMaster]
+      }
       set buffered [output_net $buffer]
       foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
@@ -141,9 +158,28 @@ foreach pattern [regexp -all -inline {\S+} $::env(BROADCAST_FLOPS)] {
         [$copy findITerm [[[output_pin $inst] getMTerm] getName]] connect $copy_net
         incr copies
       }
+      set inverted {}
       foreach pin $group {
-        $pin disconnect
-        $pin connect $copy_net
+        lassign $pin iterm inversion
+        $iterm disconnect
+        if {$inversion} {
+          lappend inverted $pin
+        } else {
+          $iterm connect $copy_net
+        }
+      }
+      if {[llength $inverted]} {
+        set inverter [odb::dbInst_create $block $inverter_master "[$copy getName]_inverter"]
+        set inverted_net [odb::dbNet_create $block "[$copy_net getName]_inverted"]
+        [$inverter findITerm A] connect $copy_net
+        [$inverter findITerm Y] connect $inverted_net
+        foreach pin $inverted {
+          [lindex $pin 0] connect $inverted_net
+        }
+        lassign [centroid $inverted] x y
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        incr inverters
       }
       lassign [centroid $group] x y
       $copy setLocation $x $y
@@ -153,7 +189,7 @@ foreach pattern [regexp -all -inline {\S+} $::env(BROADCAST_FLOPS)] {
     incr cloned
   }
 }
-puts "broadcast flops over $limit endpoints: $cloned, copies added: $copies, largest count before: $worst"
+puts "broadcast flops over $limit endpoints: $cloned, copies added: $copies, inverters: $inverters, largest count before: $worst"
 
 global_connect
 save_stage 07_clone_broadcast

@@ -7,7 +7,7 @@ puts $out [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] 
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   set name [$inst getName]
   if {[$master isBlock]} {
     set group sram
