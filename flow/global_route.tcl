@@ -33,14 +33,5 @@ check_supplies
 save_stage 12_global_route
 
 # timing on global-route parasitics
-set report $build/reports/12_global_route.rpt
 estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-report_checks -corner slow -path_delay max -format end -group_path_count 10 > $report
-report_checks -corner fast -path_delay min -format end -group_path_count 10 >> $report
-report_checks -corner slow -path_delay max -fields {slew cap fanout} >> $report
-report_tns -digits 1 >> $report
-report_wns -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+timing_report $build/reports/12_global_route.rpt

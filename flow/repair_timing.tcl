@@ -81,14 +81,5 @@ save_stage 11_repair_timing
 
 # timing after repair, placement parasitics
 file mkdir $build/reports
-set report $build/reports/11_repair_timing.rpt
 estimate_parasitics -placement
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-report_checks -corner slow -path_delay max -format end -group_path_count 10 > $report
-report_checks -corner fast -path_delay min -format end -group_path_count 10 >> $report
-report_checks -corner slow -path_delay max -fields {slew cap fanout} >> $report
-report_tns -digits 1 >> $report
-report_wns -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+timing_report $build/reports/11_repair_timing.rpt

@@ -138,3 +138,17 @@ proc check_supplies {} {
     }
   }
 }
+
+# setup and hold at the stage's parasitics, with scan and test held off as in mode func
+proc timing_report {report} {
+  file mkdir [file dirname $report]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  report_checks -corner slow -path_delay max -format end -group_path_count 10 > $report
+  report_checks -corner fast -path_delay min -format end -group_path_count 10 >> $report
+  report_checks -corner slow -path_delay max -fields {slew cap fanout} >> $report
+  report_tns -digits 1 >> $report
+  report_wns -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}

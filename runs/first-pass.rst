@@ -72,14 +72,26 @@ The router's first run (``flow2r``: the database of flow2 after global
 routing, all 64 iterations allowed, 6 threads) took 62 minutes for its
 first iteration and ended it with 45,194 violations and 23.7 GB of memory.
 Run beside a second router it left 3 GB free, and it was stopped in its
-second iteration. The passes below stop after four iterations
-(``DETAIL_ROUTE_ITERATIONS=4`` on make's command line), so that the first
-pass reaches GDS and sign-off within the session, with the violations left
-listed.
+second iteration. The passes below were given a limit on the router's iterations on make's
+command line (``DETAIL_ROUTE_ITERATIONS``), so that the first pass could
+reach GDS with its violations listed.
 
-``flow2q`` routes the global route of flow2 with 8 threads, ``flow3`` that of
-flow3 with 6. Both were started from their global-route databases with
-``make gds RUN=... DETAIL_ROUTE_ITERATIONS=4 -o .../12_global_route.odb``.
+``flow2q`` routed the global route of flow2 with 8 threads and a limit of
+4. Beside ``flow3`` it left 4 GB of memory free, and it was stopped at 80%
+of its first iteration (28,231 violations so far).
+
+``flow3`` routed the global route of flow3 with 7 threads and a limit of 1,
+which the router takes as its last iteration number, so that it runs
+iterations 0 and 1. Iteration 0 took about 60 minutes and ended with 45,522
+violations. Iteration 1 stood at 50% after 38 minutes with 37,141 and 26.9 GB
+of memory, and was stopped for lack of time. Neither pass reached GDS, so the
+full sign-off run has not been made.
+
+The router's first iteration alone takes an hour at this size and leaves
+about 45,000 violations, so the next runs start with the causes: pin access
+beside the SRAM pin edges and in the dense rings there, the hold buffers on
+the scan inputs (7,600 to 9,000), which a scan order that follows the clock
+leaves would mostly remove, and the global-route layer adjustment.
 
 Sign-off on the detailed placement
 ----------------------------------
