@@ -44,6 +44,10 @@ export SLVT_SHARE_MAX = 30
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
+# cuts in each V5 and V6 array of a power via stack, which keeps its M6 pad under 0.64 um
+export POWER_STACK_ROWS = 7
 # the router's own default; a first pass may stop earlier and keep the violations left
 export DETAIL_ROUTE_ITERATIONS = 64
-export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Filler comes in every flavour in the rows, since the filler placer wants one for each implant.
+export FILL_CELLS = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+	DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
