@@ -160,18 +160,24 @@ ci-early: $(CI_DB)
 
 # sign-off
 # The command judges the GDS and the final database in both modes. The project's own checks
-# follow, each with its failing case, whatever the verdict. Every result is listed at the end.
+# run beside it on CHECK_CORES threads, each with its failing case, whatever the verdict.
+# Every result is listed at the end. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_CHECKS := check-floorplan test-check-floorplan check-layout test-check-layout \
 	scan-shift test-scan-shift gate-latency test-gate-latency xstate test-xstate
+SIGNOFF_ARGS ?=
+CHECK_CORES ?= 2
 .PHONY: signoff
 signoff: $(BUILD)/mmcs.gds
-	@status=0; \
-	signoff run signoff/mmcs.toml -D run=$(RUN) -j $(NUM_CORES) --out build/signoff/$(RUN) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
-	tail -1 $(BUILD)/logs/signoff.log; \
+	@signoff run signoff/mmcs.toml -D run=$(RUN) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/$(RUN) \
+		> $(BUILD)/logs/signoff.log 2>&1 & command=$$!; \
+	status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check > $(BUILD)/logs/$$check.log 2>&1; then echo "PASS $$check"; \
+		if $(MAKE) --no-print-directory NUM_CORES=$(CHECK_CORES) GATE_JOBS=$(CHECK_CORES) $$check \
+			> $(BUILD)/logs/$$check.log 2>&1; then echo "PASS $$check"; \
 		else echo "FAIL $$check (log $(BUILD)/logs/$$check.log)"; status=1; fi; \
 	done; \
+	wait $$command || status=1; \
+	tail -1 $(BUILD)/logs/signoff.log; \
 	exit $$status
 
 # layout picture for the README, from the final database
