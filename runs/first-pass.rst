@@ -93,6 +93,77 @@ beside the SRAM pin edges and in the dense rings there, the hold buffers on
 the scan inputs (7,600 to 9,000), which a scan order that follows the clock
 leaves would mostly remove, and the global-route layer adjustment.
 
+The global route of ``flow3`` was then routed alone at 12 threads, with the
+router's 64 iterations allowed (``DETAIL_ROUTE_ITERATIONS`` at its default).
+Each iteration's count and time, from the routing log:
+
+========= ========== ======= =====================================
+Iteration Violations Minutes Note
+========= ========== ======= =====================================
+0         45,522     34      23.7 GB after it, peak 29.7 GB later
+1         16,702     55
+2         14,916     45
+3         4,390      42
+4         2,708      21
+5         2,012      17
+6         1,677      13
+7         1,432      14
+========= ========== ======= =====================================
+
+Of the first iteration's violations, 23,710 lie on M2 (12,246 end-of-line
+keep-out, 4,017 shorts) and 12,074 on M3. The count falls by 15 to 25% an
+iteration from the fourth on, so the route was still running when these
+records were written.
+
+Final stage and GDS, tried ahead of routing
+-------------------------------------------
+
+While ``flow3`` was being routed, the stages after routing were run on a
+copy of its global route in the build folder ``dry`` (fill, DEF, netlist, GDS
+and parts of the sign-off run). Routing changes no cell, so the netlist of
+``dry`` is the final netlist of ``flow3`` as well.
+
+* Filler placement stopped at once (DPL-0050, no filler for the SLVT and RVT
+  implants): repair's SLVT cells and the RVT clock gates need filler of their
+  own flavour. The final stage now places filler and decap in all three.
+* ``signoff run --only placement,macros,grid,drc`` on the filled copy:
+  placement, macros and grid passed, and drc failed with 71 markers of rule
+  M6.W.2 (M6 at most 0.64 um wide across its direction) in 52 of the die's
+  260 windows. Each was the M6 pad of a power via stack from an M5 strap to
+  an M8 strap, as tall as the 1.6 um M8 strap. The final stage now cuts the
+  V5 and V6 arrays of these 315 stacks to 7 rows and their M6 pads to 522 nm.
+  The same run then passed drc (984 s at 3 jobs; 15,893 markers in 10
+  rules that stock blocks break too, not judged), and grid and placement
+  passed again.
+* Stages 01 to 11 were rebuilt in ``dry`` from the committed scripts, up to
+  detailed placement at two threads and the tree and repair at one. Each
+  netlist and database up to ``11_repair_timing`` is byte for byte the one
+  that ``flow3`` made at 6 threads.
+
+The project's checks on that netlist and database all passed: ``make
+scan-shift`` (17 chains, 16 of at most 595 flops and one of 53, 659 shift
+cycles), ``make gate-latency`` (arm latency 22 cycles, limit 23, in both the
+workload and the vector runs), ``make xstate``, ``make check-layout`` and the
+failing case of each. ``check-layout`` gave broadcast fanout 16 at worst (0
+of 828 flops over), SLVT 0.11% (101 of 89,061 cells), core utilization
+64.23%, and a port-register skew of -31.5 ps at SS and -18.0 ps at FF
+(limit 50 ps) on placement parasitics: the SRAM clock delay of ``flow3``
+removed the skew miss that ``flow2`` had.
+
+``signoff run --only function,logic,project`` on ``dry`` passed lock,
+design, bench (15 items), coverage, mutants, size, structure, crossings,
+equiv (561 s, clones included) and gatesim (22 items). ``rtl`` failed: it
+found no partner for 16 registers of the RTL (``first_tag[1]`` to
+``[5]`` of lanes 3 to 5, and ``ns_arm_valid``) and 598 of the netlist
+(the broadcast copies and the lanes' tag registers), so that 670 next
+states and the output ``ns_arm_valid`` count as different. The netlist has
+a register named ``g_lane[3].u_lane/first_tag[2]``, which the check lists as
+only in the RTL. The placement ``09_detail_place`` of ``flow3`` fails the same
+way, while that of ``flow, fifth``, from the same synthesized netlist,
+proved all 10,391 registers. ``equiv`` proves the final netlist equal to
+the synthesized one. ``goals`` and ``record`` could not be judged in a
+run of those groups alone.
+
 Sign-off on the detailed placement
 ----------------------------------
 

@@ -30,13 +30,18 @@ Run              Stage reached      WNS ps    TNS ps    Hold ps  Overflow   Hold
 ================ ================== ========= ========= ======== ========== ========== ===========
 flow, fifth      global route (3)   +5.1 (1)  0 (1)     -9.3 (1) stopped    14,894 (4) 94,184
 flow2            global route       -11.4     -23.7     +7.6     0          7,633      86,847 (2)
-flow3            global route       -13.7     -18.2     +6.3     0          8,971      88,201 (2)
+flow3            detail route (5)   -13.7     -18.2     +6.3     0          8,971      88,201 (2)
 ================ ================== ========= ========= ======== ========== ========== ===========
 
 (1) After repair, placement parasitics. (2) After repair at placement.
 (3) Stopped in global routing's overflow iterations. (4) Counted in the
 database. The others are the repair stage's own report; repair on
-global-route parasitics added 958 (flow2) and 730 (flow3).
+global-route parasitics added 958 (flow2) and 730 (flow3). (5) Slack from
+the global route; detailed routing had not finished (1,432 violations after
+iteration 7).
+
+Run ``dry`` is an unrouted copy of the global route of flow3, taken through
+fill, GDS and parts of the sign-off run while flow3 was being routed.
 
 Records: synth-size (cell count and ``LANES``), place-first (the first
 placements and the remaining timing gap), first-pass (broadcast cloning, clock
