@@ -108,12 +108,17 @@ Iteration Violations Minutes Note
 5         2,012      17
 6         1,677      13
 7         1,432      14
+8         1,309      13
 ========= ========== ======= =====================================
 
 Of the first iteration's violations, 23,710 lie on M2 (12,246 end-of-line
-keep-out, 4,017 shorts) and 12,074 on M3. The count falls by 15 to 25% an
-iteration from the fourth on, so the route was still running when these
-records were written.
+keep-out, 4,017 shorts) and 12,074 on M3. From the fourth iteration on the
+count fell by 9 to 25% an iteration, so the route would not have ended
+within the session, and it was stopped in iteration 9 after four and a half
+hours. A route of the same database limited to iterations 0 to 3
+(``DETAIL_ROUTE_ITERATIONS=3``, 12 threads) was started in its place, so
+that the first pass reaches GDS and the full sign-off run with the
+violations that remain.
 
 Final stage and GDS, tried ahead of routing
 -------------------------------------------

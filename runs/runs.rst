@@ -37,8 +37,8 @@ flow3            detail route (5)   -13.7     -18.2     +6.3     0          8,97
 (3) Stopped in global routing's overflow iterations. (4) Counted in the
 database. The others are the repair stage's own report; repair on
 global-route parasitics added 958 (flow2) and 730 (flow3). (5) Slack from
-the global route; detailed routing had not finished (1,432 violations after
-iteration 7).
+the global route; a detailed route with all 64 iterations allowed was
+stopped with 1,309 violations after iteration 8.
 
 Run ``dry`` is an unrouted copy of the global route of flow3, taken through
 fill, GDS and parts of the sign-off run while flow3 was being routed.
