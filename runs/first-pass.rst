@@ -165,7 +165,8 @@ states and the output ``ns_arm_valid`` count as different. The netlist has
 a register named ``g_lane[3].u_lane/first_tag[2]``, which the check lists as
 only in the RTL. The placement ``09_detail_place`` of ``flow3`` fails the same
 way, while that of ``flow, fifth``, from the same synthesized netlist,
-proved all 10,391 registers. ``equiv`` proves the final netlist equal to
+proved all 10,391 registers, and still does in the same version of the
+command (run again on its unchanged database, 284 s). ``equiv`` proves the final netlist equal to
 the synthesized one. ``goals`` and ``record`` could not be judged in a
 run of those groups alone.
 
