@@ -39,7 +39,7 @@ reason = "scan flops are swapped in and stitched into chains after placement"
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
 # The chip's bumps stand on a 50 um grid for each rail, VSS offset by half a pitch in both
 # directions. Each 16 um bump feeds the M9 strap under it at three points along the strap.
 sources.VDD = [
