@@ -5,6 +5,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 source $platform/fastroute.tcl
+# M2 and M3 carry the cells' pin access, which global route does not see: leave more of
+# them to the detailed router and send the longer wires up.
+foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUST) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use $::env(REPAIR_DONT_USE)
 file mkdir $build/reports
 

@@ -44,6 +44,10 @@ export SLVT_SHARE_MAX = 30
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
+# Capacity that global route holds back on each layer. The platform's 0.25 on every layer
+# filled M2 and M3 to 47% and 48% and left M6 and M7 at 10% and 7%; the detailed router then
+# began with 23,710 violations on M2 and 12,074 on M3 (run flow3).
+export GLOBAL_ROUTE_ADJUST = M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 # cuts in each V5 and V6 array of a power via stack, which keeps its M6 pad under 0.64 um
 export POWER_STACK_ROWS = 7
 # the router's own default; a first pass may stop earlier and keep the violations left
