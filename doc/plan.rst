@@ -479,5 +479,10 @@ of its domain. Registers on port paths must reach the mean clock arrival within
 Every flip-flop is a mux-D scan flop, swapped in after synthesis, except the
 eight flops of the four reset synchronizers, which ``test_mode`` bypasses.
 Sixteen chains run on ``clk`` and one on ``cfg_clk``, stitched by location
-column by column, each under 700 flops (575 on ``clk`` and 53 on ``cfg_clk``
-at this size). Scan shift runs at 100 MHz.
+column by column, each under 700 flops (at most 595 on ``clk`` and 53 on ``cfg_clk``
+at this size). Scan shift runs at 100 MHz. Once the clock tree is built, the
+``clk`` chains are cut again by clock leaf: the flops of each leaf net are
+stitched in a row, the leaves taken column by column in order of their
+centre, so that a link joins two flops of one leaf wherever it can. A link
+between two leaves sees their skew, and at 8 ps of hold margin about half
+of such links took hold buffers on SI, up to eight each.
