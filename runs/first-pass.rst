@@ -120,6 +120,64 @@ hours. A route of the same database limited to iterations 0 to 3
 that the first pass reaches GDS and the full sign-off run with the
 violations that remain.
 
+That route ran once to the end of a session and was lost with it, and was
+run again from the start: 3 hours at 12 threads, with the same counts after
+each iteration as the full-iteration route (45,522, 16,702, 14,916, 4,390),
+so the router repeats exactly at a pinned thread count. The antenna check
+after it found no violation (the kit states no antenna rules). The final
+stage and GDS then took 2.5 minutes at 6 threads.
+
+Sign-off of the routed first pass
+---------------------------------
+
+``signoff run signoff/mmcs.toml -D run=flow3 --record`` judged the GDS, the
+final database and netlist of ``flow3`` in modes ``func`` and ``shift``
+(``runs/signoff.csv``; the command's own lines in ``runs/flow3-signoff.log``;
+5 jobs beside a detailed route of ``flow4``). Its verdict is SIGNOFF OPEN:
+not signed off, with every failing item on the pending list. A run
+before it, at 6 jobs, gave the same verdicts except that power and ir could
+not run: the workload's name lacked the seed that the bench's run carries.
+
+Lock, design, size, structure, placement, grid, macros, parasitics,
+corners, sdc, constrained, exceptions, equiv, crossings, bench, coverage,
+gatesim, mutants and goals pass; frozen, antenna, rebuilt, levels and faults
+have nothing to judge. The rest:
+
+=========== ======= ==============================================================
+Check       Verdict Figure
+=========== ======= ==============================================================
+routing     FAIL    4,313 router violations in 33 rules (M2 1,459, M3 1,297,
+                    M4 885), 959 shorts, 0 of 88,991 nets open
+drc         FAIL    250 markers in 12 spacing rules of M4 to M7 and V3 to V6 (52
+                    of 260 windows); 30,783 more in 16 rules not judged
+lvs         FAIL    253 groups of shorted nets, VDD to VSS among them
+slack       FAIL    setup -35.3 ps at SS (37 of 19,704 endpoints, -0.383 ns in
+                    all), +167 ps at TT; hold -16.3 ps at SS, -8.2 ps at TT,
+                    -4.7 ps at FF, at scan_in[8] to an SI pin
+clocks      FAIL    clock slew 101.1 ps at TT against 60 ps at 14 of 9,567 pins
+electrical  FAIL    slew over 0.32 ns at 4 pins at SS, 0.3375 ns the worst
+power       PASS    46.49 mW at TT on the workload (25.95 mW in the SRAMs)
+ir          FAIL    4.79% on VDD, 6.55% on VSS against 3%, at the bumps of
+                    ``power.sources``
+rtl         OPEN    the ``tool:`` row, as on the unrouted copy
+=========== ======= ==============================================================
+
+Every failing item stands in ``signoff/pending`` with its figure. Most
+follow from the route that was stopped early: its shorts are the lvs shorts,
+VDD to VSS among them, and timing and slew were read on its parasitics. The
+IR drop has not been analyzed yet. The project's own checks on the routed
+block (``make check-layout`` with the sign-off's extracted SS parasitics,
+``scan-shift``, ``gate-latency``, ``xstate``, each with its failing case)
+all pass: port-register skew -26.2 ps at SS and +18.8 ps at FF, 0 of 501
+over 50 ps (``runs/flow3-check-layout.txt``); the other figures are those
+of ``dry``, which has the same cells.
+
+The stages 02 to 12 of ``flow3`` were made before the procedure that writes
+the stage timing reports was added to ``flow/setup.tcl``. A check target
+run without make's ``-o`` then rebuilt 02 to 11 at one thread, which left
+09 and 10 byte for byte as they were, and was stopped in stage 12; the
+routed databases were not touched.
+
 Final stage and GDS, tried ahead of routing
 -------------------------------------------
 
@@ -190,3 +248,55 @@ size         PASS    76,331 cells in the synthesized netlist
 gatesim      PASS    22 items, 476 s
 rtl          PASS    6 items, 570 s
 ============ ======= ==========================================================
+
+flow4: scan chains by clock leaf, layer adjustment at global route
+--------------------------------------------------------------------
+
+Two causes of the router's first-iteration violations in ``flow3`` were read
+from its database and logs.
+
+* Hold buffers on the scan inputs. In ``flow3`` 3,224 SI pins had hold
+  buffers in front of them (6,557 buffers, one to eight a pin, of the 7,863
+  that the database held). Each of them links two flops on different leaf
+  nets of the clock tree: of the 9,542 chain links, 5,998 crossed leaves,
+  and none of the 3,544 inside one leaf took a hold buffer. The chains are
+  stitched by location before the tree exists, in columns about 12 um wide,
+  while a leaf gathers up to 20 flops within 40 um.
+* Global routing with the platform's adjustment of 0.25 on every layer left
+  M2 and M3 47% and 48% full and M6 and M7 10% and 7%, and the router's
+  first iteration then found 23,710 violations on M2 and 12,074 on M3.
+
+Timing repair now first cuts the ``clk`` chains again by clock leaf (the
+leaves in columns by the x of their centre, each leaf's flops in a row), and
+global routing holds back 0.6 of M2, 0.45 of M3, 0.25 of M4 and 0.15 above
+(``GLOBAL_ROUTE_ADJUST``). ``flow4`` took the tree of ``flow3``
+(``10_cts``) through repair and global routing with both changes, at 3
+threads:
+
+========================================== ================= =================
+Figure                                     flow3             flow4
+========================================== ================= =================
+chain links between leaves                 5,998 of 9,542    1,027 of 9,542
+hold endpoints found by repair (placement) 4,474             1,895
+hold buffers from repair (rsz report)      8,971             4,701
+cells after repair                         88,201            83,934
+global route demand M2 / M3                242,146 / 347,729 150,630 / 273,711
+global route demand M4 / M5 / M6 / M7      132k/115k/38k/32k 194k/162k/65k/49k
+global route wire length                   682,463 um        674,370 um
+extra iterations for overflow              45                64, then 12 (1)
+hold buffers in repair at global route     730               197
+setup / hold at global route               -13.7 / +6.3 ps   0.0 / +8.0 ps
+cells after global route                   89,061            84,207
+router iteration 0: violations             45,522            30,222
+router iteration 0: on M2 / on M3          23,710 / 12,074   15,375 / 6,133
+========================================== ================= =================
+
+(1) After 64 iterations the global router took the non-default rule off one clock
+root net (GRT-0273, ``clknet_0_u_regbank.g_arm[3].clock_kl``) and ended
+with no overflow 12 iterations later.
+
+``make scan-shift`` passes on a netlist written from the database after repair (17 chains, 16 of at
+most 595 flops and one of 53, 659 shift cycles). The first iteration of
+``flow4``'s detailed route took 52 minutes at 8 threads beside the sign-off
+run of ``flow3``; the route with all iterations allowed was still running
+when this record was written.

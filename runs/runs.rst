@@ -30,15 +30,21 @@ Run              Stage reached      WNS ps    TNS ps    Hold ps  Overflow   Hold
 ================ ================== ========= ========= ======== ========== ========== ===========
 flow, fifth      global route (3)   +5.1 (1)  0 (1)     -9.3 (1) stopped    14,894 (4) 94,184
 flow2            global route       -11.4     -23.7     +7.6     0          7,633      86,847 (2)
-flow3            detail route (5)   -13.7     -18.2     +6.3     0          8,971      88,201 (2)
+flow3            GDS (5)            -13.7     -18.2     +6.3     0          8,971      88,201 (2)
+flow4            global route (6)   0.0       0         +8.0     0          4,701      83,934 (2)
 ================ ================== ========= ========= ======== ========== ========== ===========
 
 (1) After repair, placement parasitics. (2) After repair at placement.
 (3) Stopped in global routing's overflow iterations. (4) Counted in the
 database. The others are the repair stage's own report; repair on
-global-route parasitics added 958 (flow2) and 730 (flow3). (5) Slack from
-the global route; a detailed route with all 64 iterations allowed was
-stopped with 1,309 violations after iteration 8.
+global-route parasitics added 958 (flow2), 730 (flow3) and 197 (flow4).
+(5) Slack from the global route. A detailed route with all 64 iterations
+allowed was stopped with 1,309 violations after iteration 8; the route that
+reached GDS stopped after iteration 3 with 4,390. On that GDS, sign-off's
+extracted timing gives setup -35.3 ps and hold -16.3 ps at SS. (6) Scan
+chains cut again by clock leaf after the tree, and more of M2 and M3 held
+back in global routing; its detailed route was running when this table was
+written.
 
 Run ``dry`` is an unrouted copy of the global route of flow3, taken through
 fill, GDS and parts of the sign-off run while flow3 was being routed.
