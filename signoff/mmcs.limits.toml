@@ -72,3 +72,9 @@ max = 23
 [[goal]]
 figure = "macro_area_um2"
 min = 2166
+
+# outline fixed at RTL freeze: 192.240 x 120.150 um die, 1.6:1, from 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 23097.0
+max = 23098.0

@@ -2,12 +2,6 @@ include = "signoff/mmcs.limits.toml"
 design = "design.json"
 patience = 4
 
-# outline fixed at RTL freeze: 192.240 x 120.150 um
-[[goal]]
-figure = "die_area_um2"
-min = 23097.0
-max = 23098.0
-
 # the flow's build folder (make's RUN), and the stage whose database is judged
 # A stage's database can stand in for the final one while working: -D layout=09_detail_place.
 [vars]
