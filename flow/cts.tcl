@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 open_stage 09_detail_place
 read_constraints
 set_dont_use $::env(PLACE_DONT_USE)
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 source $platform/fastroute.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 open_stage 08_scan_stitch
 read_constraints
 set_dont_use $::env(PLACE_DONT_USE)
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 source $platform/fastroute.tcl
 
 # port buffers and electrical repair

@@ -203,9 +203,11 @@ foreach inst [$block getInsts] {
 
 # lane regions
 # Each lane's cells are held in its column below the north band. The SRAM stays inside the
-# box, where the placer counts it as an obstacle. With the box cut around it, the placer piled
-# a tenth of the lane's cells onto the macro. The sequencer takes a notch at the south end of
-# the boundary between lanes 2 and 3, beside the valid and step pins.
+# box and joins the lane's group, since the placer counts a fixed cell inside a region only if
+# it is a member. Left out, it was no obstacle there, and about 1,300 cells of each lane lay on
+# it after global placement, which legalization then packed at 85 to 98% around its edges.
+# The sequencer takes a notch at the south end of the boundary between lanes 2 and 3, beside
+# the valid and step pins.
 set notch_width $column_width
 set notch_height [expr {ceil($sequencer_area / $::env(BAND_DENSITY) / $notch_width / $row_height) * $row_height}]
 set notch_left [expr {[column_left 3] - $notch_width / 2}]
@@ -249,7 +251,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set group [odb::dbGroup_create $region "lane$lane"]
   set members 0
   foreach inst [$block getInsts] {
-    if {[regexp {^g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> owner] && $owner == $lane && ![[$inst getMaster] isBlock]} {
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> owner] && $owner == $lane} {
       $group addInst $inst
       incr members
     }

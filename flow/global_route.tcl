@@ -11,6 +11,7 @@ foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUST) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $::env(REPAIR_DONT_USE)
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 file mkdir $build/reports
 
 # global route

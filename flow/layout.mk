@@ -10,6 +10,10 @@ export MACRO_HALO = 1.08
 
 # placement
 export PLACE_DENSITY = 0.66
+# Sites left free on each side of a cell at every legalization. The router's first pass on run
+# flow left 8,463 M2 end-of-line keep-out violations between abutting pins, and the count per
+# 10 um bin rose from 95 at 50 to 60% cell density to over 400 above 80%.
+export PLACE_PADDING = 1
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL
 
 # broadcast cloning
@@ -48,8 +52,6 @@ export MAX_ROUTING_LAYER = M7
 # filled M2 and M3 to 47% and 48% and left M6 and M7 at 10% and 7%; the detailed router then
 # began with 23,710 violations on M2 and 12,074 on M3 (run flow3).
 export GLOBAL_ROUTE_ADJUST = M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15
-# cuts in each V5 and V6 array of a power via stack, which keeps its M6 pad under 0.64 um
-export POWER_STACK_ROWS = 7
 # the router's own default; a first pass may stop earlier and keep the violations left
 export DETAIL_ROUTE_ITERATIONS = 64
 # Filler comes in every flavour in the rows, since the filler placer wants one for each implant.

@@ -8,6 +8,7 @@ source $platform/fastroute.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(REPAIR_DONT_USE)
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 
 # scan chains in clock-leaf order
 # Chains are stitched by location before the tree exists. In run flow3, 5,998 of the 9,542

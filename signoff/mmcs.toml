@@ -35,24 +35,53 @@ reason = "scan flops are swapped in and stitched into chains after placement"
 mode = "func"
 workload = "test=workload,seed=1"
 # The chip's bumps stand on a 50 um grid for each rail, VSS offset by half a pitch in both
-# directions. Each 16 um bump feeds the M9 strap under it at three points along the strap.
+# directions. Each 16 um bump covers three M9 straps of its net and feeds each at three points
+# 6 um apart.
 sources.VDD = [
-  ["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0],
-  ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0],
-  ["M9", 75.0, 19.0], ["M9", 75.0, 25.0], ["M9", 75.0, 31.0],
-  ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0],
-  ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0],
-  ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0],
-  ["M9", 175.0, 19.0], ["M9", 175.0, 25.0], ["M9", 175.0, 31.0],
-  ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0],
+  ["M9", 19.45, 19.0], ["M9", 19.45, 25.0], ["M9", 19.45, 31.0],
+  ["M9", 25.00, 19.0], ["M9", 25.00, 25.0], ["M9", 25.00, 31.0],
+  ["M9", 30.55, 19.0], ["M9", 30.55, 25.0], ["M9", 30.55, 31.0],
+  ["M9", 19.45, 69.0], ["M9", 19.45, 75.0], ["M9", 19.45, 81.0],
+  ["M9", 25.00, 69.0], ["M9", 25.00, 75.0], ["M9", 25.00, 81.0],
+  ["M9", 30.55, 69.0], ["M9", 30.55, 75.0], ["M9", 30.55, 81.0],
+  ["M9", 69.45, 19.0], ["M9", 69.45, 25.0], ["M9", 69.45, 31.0],
+  ["M9", 75.00, 19.0], ["M9", 75.00, 25.0], ["M9", 75.00, 31.0],
+  ["M9", 80.55, 19.0], ["M9", 80.55, 25.0], ["M9", 80.55, 31.0],
+  ["M9", 69.45, 69.0], ["M9", 69.45, 75.0], ["M9", 69.45, 81.0],
+  ["M9", 75.00, 69.0], ["M9", 75.00, 75.0], ["M9", 75.00, 81.0],
+  ["M9", 80.55, 69.0], ["M9", 80.55, 75.0], ["M9", 80.55, 81.0],
+  ["M9", 119.45, 19.0], ["M9", 119.45, 25.0], ["M9", 119.45, 31.0],
+  ["M9", 125.00, 19.0], ["M9", 125.00, 25.0], ["M9", 125.00, 31.0],
+  ["M9", 130.55, 19.0], ["M9", 130.55, 25.0], ["M9", 130.55, 31.0],
+  ["M9", 119.45, 69.0], ["M9", 119.45, 75.0], ["M9", 119.45, 81.0],
+  ["M9", 125.00, 69.0], ["M9", 125.00, 75.0], ["M9", 125.00, 81.0],
+  ["M9", 130.55, 69.0], ["M9", 130.55, 75.0], ["M9", 130.55, 81.0],
+  ["M9", 169.45, 19.0], ["M9", 169.45, 25.0], ["M9", 169.45, 31.0],
+  ["M9", 175.00, 19.0], ["M9", 175.00, 25.0], ["M9", 175.00, 31.0],
+  ["M9", 180.55, 19.0], ["M9", 180.55, 25.0], ["M9", 180.55, 31.0],
+  ["M9", 169.45, 69.0], ["M9", 169.45, 75.0], ["M9", 169.45, 81.0],
+  ["M9", 175.00, 69.0], ["M9", 175.00, 75.0], ["M9", 175.00, 81.0],
+  ["M9", 180.55, 69.0], ["M9", 180.55, 75.0], ["M9", 180.55, 81.0],
 ]
 sources.VSS = [
-  ["M9", 50.0, 44.0], ["M9", 50.0, 50.0], ["M9", 50.0, 56.0],
-  ["M9", 50.0, 94.0], ["M9", 50.0, 100.0], ["M9", 50.0, 106.0],
-  ["M9", 100.0, 44.0], ["M9", 100.0, 50.0], ["M9", 100.0, 56.0],
-  ["M9", 100.0, 94.0], ["M9", 100.0, 100.0], ["M9", 100.0, 106.0],
-  ["M9", 150.0, 44.0], ["M9", 150.0, 50.0], ["M9", 150.0, 56.0],
-  ["M9", 150.0, 94.0], ["M9", 150.0, 100.0], ["M9", 150.0, 106.0],
+  ["M9", 44.45, 44.0], ["M9", 44.45, 50.0], ["M9", 44.45, 56.0],
+  ["M9", 50.00, 44.0], ["M9", 50.00, 50.0], ["M9", 50.00, 56.0],
+  ["M9", 55.55, 44.0], ["M9", 55.55, 50.0], ["M9", 55.55, 56.0],
+  ["M9", 44.45, 94.0], ["M9", 44.45, 100.0], ["M9", 44.45, 106.0],
+  ["M9", 50.00, 94.0], ["M9", 50.00, 100.0], ["M9", 50.00, 106.0],
+  ["M9", 55.55, 94.0], ["M9", 55.55, 100.0], ["M9", 55.55, 106.0],
+  ["M9", 94.45, 44.0], ["M9", 94.45, 50.0], ["M9", 94.45, 56.0],
+  ["M9", 100.00, 44.0], ["M9", 100.00, 50.0], ["M9", 100.00, 56.0],
+  ["M9", 105.55, 44.0], ["M9", 105.55, 50.0], ["M9", 105.55, 56.0],
+  ["M9", 94.45, 94.0], ["M9", 94.45, 100.0], ["M9", 94.45, 106.0],
+  ["M9", 100.00, 94.0], ["M9", 100.00, 100.0], ["M9", 100.00, 106.0],
+  ["M9", 105.55, 94.0], ["M9", 105.55, 100.0], ["M9", 105.55, 106.0],
+  ["M9", 144.45, 44.0], ["M9", 144.45, 50.0], ["M9", 144.45, 56.0],
+  ["M9", 150.00, 44.0], ["M9", 150.00, 50.0], ["M9", 150.00, 56.0],
+  ["M9", 155.55, 44.0], ["M9", 155.55, 50.0], ["M9", 155.55, 56.0],
+  ["M9", 144.45, 94.0], ["M9", 144.45, 100.0], ["M9", 144.45, 106.0],
+  ["M9", 150.00, 94.0], ["M9", 150.00, 100.0], ["M9", 150.00, 106.0],
+  ["M9", 155.55, 94.0], ["M9", 155.55, 100.0], ["M9", 155.55, 106.0],
 ]
 
 # branches that no input reaches
