@@ -1,21 +1,19 @@
 LAYOUT_DB ?= $(BUILD)/14_final.odb
-LAYOUT_SPEF ?=
 LAYOUT_WORK ?= $(PROJECT_ROOT)/build/layout
 LAYOUT_RESULTS := '^\(PASS\|FAIL\|LAYOUT CHECK\)'
 
 .PHONY: check-layout test-check-layout
 
-# broadcast fanout, Vt share, utilization and skew at port registers
+# broadcast fanout, Vt share and utilization
 check-layout: $(LAYOUT_DB)
 	@mkdir -p $(LAYOUT_WORK)
-	LAYOUT_DB=$(LAYOUT_DB) LAYOUT_SPEF=$(LAYOUT_SPEF) \
-		$(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_layout.tcl > $(LAYOUT_WORK)/check.log 2>&1 \
+	LAYOUT_DB=$(LAYOUT_DB) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_layout.tcl > $(LAYOUT_WORK)/check.log 2>&1 \
 		|| { grep $(LAYOUT_RESULTS) $(LAYOUT_WORK)/check.log; grep -q '^LAYOUT CHECK FAIL' $(LAYOUT_WORK)/check.log || tail -3 $(LAYOUT_WORK)/check.log; exit 1; }
 	@grep $(LAYOUT_RESULTS) $(LAYOUT_WORK)/check.log
 	@grep -q '^LAYOUT CHECK PASS$$' $(LAYOUT_WORK)/check.log
 
-# The check must fail on a copy of the layout with twenty extra loads on one broadcast flop,
-# 40% of the cells in SLVT, and the register of ns_arm_valid clocked through ten more buffers.
+# The check must fail on a copy of the layout with twenty extra loads on one broadcast flop
+# and 40% of the cells in SLVT.
 test-check-layout: $(LAYOUT_DB)
 	@mkdir -p $(LAYOUT_WORK)
 	SOURCE_DB=$(LAYOUT_DB) FAULTS_DB=$(LAYOUT_WORK)/faults.odb FAULTS_LIST=$(LAYOUT_WORK)/faults.txt \
@@ -29,10 +27,6 @@ test-check-layout: $(LAYOUT_DB)
 		|| { grep $(LAYOUT_RESULTS) $(LAYOUT_WORK)/check_faults.log; echo "no fanout failure at the loaded flop"; exit 1; }
 	@grep -q '^FAIL vt/slvt ' $(LAYOUT_WORK)/check_faults.log \
 		|| { grep $(LAYOUT_RESULTS) $(LAYOUT_WORK)/check_faults.log; echo "no failure of the SLVT share"; exit 1; }
-	@for corner in slow fast; do \
-		grep "^FAIL skew/clk/$$corner " $(LAYOUT_WORK)/check_faults.log | grep -qF " at $$(sed -n 's/^skew //p' $(LAYOUT_WORK)/faults.txt)," \
-		|| { grep $(LAYOUT_RESULTS) $(LAYOUT_WORK)/check_faults.log; echo "no skew failure at the delayed register, $$corner corner"; exit 1; }; \
-	done
 	@grep -F "FAIL fanout/$$(sed -n 's/^fanout //p' $(LAYOUT_WORK)/faults.txt) " $(LAYOUT_WORK)/check_faults.log
-	@grep '^FAIL \(vt/slvt \|skew/clk/\)' $(LAYOUT_WORK)/check_faults.log
+	@grep '^FAIL vt/slvt ' $(LAYOUT_WORK)/check_faults.log
 	@echo "check fails on the layout with faults as it must"

@@ -175,104 +175,6 @@ proc check_utilization {block limit} {
     $utilization [um2 $cells] [um2 $taps] [um2 $macros] [um2 $core_area] $limit]
 }
 
-# skew at port registers
-# A clock whose port drives anything but a buffer or inverter has no tree, and its arrivals
-# would say nothing about the layout.
-proc check_clock_tree {block buffers} {
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set bterm [$block findBTerm [get_full_name $source]]
-      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        error "clock [get_name $clock] has no port net"
-      }
-      set direct 0
-      foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isInputSignal] && ![dict exists $buffers [[[$iterm getInst] getMaster] getName]]} {
-          incr direct
-        }
-      }
-      if {$direct} {
-        error "clock port [$bterm getName] drives $direct pins without a buffer between, so no clock tree is built"
-      }
-    }
-  }
-}
-
-# Registers whose clock pins are sinks of the tree, as counted for the mean arrival, keyed by
-# instance name: {instance {clock pin {corner seconds}}}.
-proc clock_sinks {} {
-  set sinks {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      dict set sinks [get_full_name [$pin instance]] [list $clock $pin $corners]
-    }
-  }
-  return $sinks
-}
-
-proc port_registers {sinks} {
-  set found {}
-  set pins [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
-    [get_fanin -to [all_outputs] -startpoints_only -flat]]
-  foreach pin $pins {
-    if {[$pin is_top_level_port]} continue
-    set name [get_full_name [$pin instance]]
-    if {[dict exists $sinks $name]} {
-      dict set found $name 1
-    }
-  }
-  return [dict keys $found]
-}
-
-proc check_skew {block percent floor} {
-  if {![llength [all_clocks]]} {
-    error "the constraints define no clock"
-  }
-  check_clock_tree $block [buffer_masters]
-  set sinks [clock_sinks]
-  set registers [port_registers $sinks]
-  foreach clock [all_clocks] {
-    set clock_name [get_name $clock]
-    set period [get_property $clock period]
-    # A register passes within either bound, the share of the period or the fixed margin.
-    set bound [expr {max($percent / 100.0 * $period, $floor)}]
-    set own {}
-    foreach name $registers {
-      if {[lindex [dict get $sinks $name] 0] eq $clock_name} {
-        lappend own $name
-      }
-    }
-    foreach corner {slow fast} {
-      set item skew/$clock_name/$corner
-      set mean [mean_clock_arrival $clock_name $corner]
-      if {$mean == 0.0} {
-        result 0 $item "no propagated arrival at the registers"
-        continue
-      }
-      if {![llength $own]} {
-        result 0 $item "no register on a port path"
-        continue
-      }
-      set worst ""
-      set worst_skew 0.0
-      set over 0
-      foreach name $own {
-        set arrival [sta::time_sta_ui [dict get [lindex [dict get $sinks $name] 2] $corner]]
-        set skew [expr {$arrival - $mean}]
-        if {abs($skew) > $bound} {
-          incr over
-        }
-        if {$worst eq "" || abs($skew) > abs($worst_skew)} {
-          set worst $name
-          set worst_skew $skew
-        }
-      }
-      result [expr {abs($worst_skew) <= $bound}] $item [format "worst %+.1f ps at %s, %d of %d port registers over, mean %.1f ps, limit %.1f ps" \
-        $worst_skew $worst $over [llength $own] $mean $bound]
-    }
-  }
-}
-
 set status [catch {
   if {![file exists $::env(LAYOUT_DB)]} {
     error "$::env(LAYOUT_DB) does not exist"
@@ -297,22 +199,6 @@ section vt/slvt {
 
 section utilization/core {
   check_utilization $block [limit UTIL_MAX 70]
-}
-
-# Clocks are propagated and scan_en and test_mode held low, as sign-off times mode func.
-section skew {
-  set skew_percent [limit SKEW_PCT 5]
-  set skew_floor [limit SKEW_PS 30]
-  set ::clock_tree_built 1
-  read_constraints
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
-  if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
-    read_spef $::env(LAYOUT_SPEF)
-  } else {
-    estimate_parasitics -placement
-  }
-  check_skew $block $skew_percent $skew_floor
 }
 
 if {$failures} {

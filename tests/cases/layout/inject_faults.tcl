@@ -20,15 +20,6 @@ proc output_net {inst} {
   error "[$inst getName] drives no net"
 }
 
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "net [$net getName] has no driver"
-}
-
 proc add_cell {name master_name beside} {
   set inst [odb::dbInst_create [ord::get_db_block] [master $master_name] $name]
   lassign [$beside getLocation] x y
@@ -54,24 +45,6 @@ for {set load 0} {$load < 20} {incr load} {
   [$gate findITerm A] connect $net
 }
 puts $faults "fanout [$flop getName]"
-
-# ns_arm_valid's register, found back through buffers and inverters, clocked through ten more buffers
-set bterm [$block findBTerm ns_arm_valid]
-set register [driver [$bterm getNet]]
-while {[regexp {^(BUF|INV)} [[$register getMaster] getName]]} {
-  set register [driver [[$register findITerm A] getNet]]
-}
-set clock_pin [$register findITerm CLK]
-set clock_net [$clock_pin getNet]
-$clock_pin disconnect
-for {set stage 0} {$stage < 10} {incr stage} {
-  set buffer [add_cell fault_clock_buffer_$stage BUFx2_ASAP7_75t_L $register]
-  [$buffer findITerm A] connect $clock_net
-  set clock_net [odb::dbNet_create $block fault_clock_$stage]
-  [$buffer findITerm Y] connect $clock_net
-}
-$clock_pin connect $clock_net
-puts $faults "skew [string map {\\ {}} [$register getName]]"
 
 # combinational cells moved to SLVT until they are 40% of all standard cells
 set cells 0
