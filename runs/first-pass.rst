@@ -172,6 +172,13 @@ all pass: port-register skew -26.2 ps at SS and +18.8 ps at FF, 0 of 501
 over 50 ps (``runs/flow3-check-layout.txt``); the other figures are those
 of ``dry``, which has the same cells.
 
+The layout check measured skew at the port registers when this run was made.
+That part has since been taken out, because the sign-off command's ``clocks``
+check holds the registers on port paths to 5% of the period or 30 ps of the
+mean clock arrival as well. In ``flow3`` its only failures were the two clock
+slew items. The layout check now covers broadcast fanout, SLVT share and
+utilization.
+
 The stages 02 to 12 of ``flow3`` were made before the procedure that writes
 the stage timing reports was added to ``flow/setup.tcl``. A check target
 run without make's ``-o`` then rebuilt 02 to 11 at one thread, which left
