@@ -116,8 +116,15 @@ $(BUILD)/mmcs.gds: $(BUILD)/14_final.odb
 		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
+# A check depends on the database that it reads, so that make builds the flow that far.
+# The checks that signoff runs get FLOW_BUILT and read what it built as it stands. A nested
+# make gets none of the outer -o options, and the stage keys would remake any stage whose
+# inputs changed.
+FLOW_BUILT ?=
+flow_input = $(if $(FLOW_BUILT),,$(1))
+
 # floorplan and scan targets
-check-floorplan: $(BUILD)/09_detail_place.odb
+check-floorplan: $(call flow_input,$(BUILD)/09_detail_place.odb)
 	FLOORPLAN_DB=$(BUILD)/02_floorplan.odb PLACED_DB=$(BUILD)/09_detail_place.odb SETTINGS=flow/layout.mk \
 		$(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
@@ -160,8 +167,9 @@ ci-early: $(CI_DB)
 
 # sign-off
 # The command judges the GDS and the final database in both modes. The project's own checks
-# run beside it on CHECK_CORES threads, each with its failing case, whatever the verdict.
-# Every result is listed at the end. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# run beside it on CHECK_CORES threads, each with its failing case, whatever the verdict,
+# and read only what this make has built. Every result is listed at the end.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_CHECKS := check-floorplan test-check-floorplan check-layout test-check-layout \
 	scan-shift test-scan-shift gate-latency test-gate-latency xstate test-xstate
 SIGNOFF_ARGS ?=
@@ -172,7 +180,7 @@ signoff: $(BUILD)/mmcs.gds
 		> $(BUILD)/logs/signoff.log 2>&1 & command=$$!; \
 	status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
-		if $(MAKE) --no-print-directory NUM_CORES=$(CHECK_CORES) GATE_JOBS=$(CHECK_CORES) $$check \
+		if $(MAKE) --no-print-directory NUM_CORES=$(CHECK_CORES) GATE_JOBS=$(CHECK_CORES) FLOW_BUILT=yes $$check \
 			> $(BUILD)/logs/$$check.log 2>&1; then echo "PASS $$check"; \
 		else echo "FAIL $$check (log $(BUILD)/logs/$$check.log)"; status=1; fi; \
 	done; \

@@ -5,7 +5,7 @@ LAYOUT_RESULTS := '^\(PASS\|FAIL\|LAYOUT CHECK\)'
 .PHONY: check-layout test-check-layout
 
 # broadcast fanout, Vt share and utilization
-check-layout: $(LAYOUT_DB)
+check-layout: $(call flow_input,$(LAYOUT_DB))
 	@mkdir -p $(LAYOUT_WORK)
 	LAYOUT_DB=$(LAYOUT_DB) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/check_layout.tcl > $(LAYOUT_WORK)/check.log 2>&1 \
 		|| { grep $(LAYOUT_RESULTS) $(LAYOUT_WORK)/check.log; grep -q '^LAYOUT CHECK FAIL' $(LAYOUT_WORK)/check.log || tail -3 $(LAYOUT_WORK)/check.log; exit 1; }
@@ -14,7 +14,7 @@ check-layout: $(LAYOUT_DB)
 
 # The check must fail on a copy of the layout with twenty extra loads on one broadcast flop
 # and 40% of the cells in SLVT.
-test-check-layout: $(LAYOUT_DB)
+test-check-layout: $(call flow_input,$(LAYOUT_DB))
 	@mkdir -p $(LAYOUT_WORK)
 	SOURCE_DB=$(LAYOUT_DB) FAULTS_DB=$(LAYOUT_WORK)/faults.odb FAULTS_LIST=$(LAYOUT_WORK)/faults.txt \
 		$(OPENROAD) -no_init -exit -threads $(NUM_CORES) tests/cases/layout/inject_faults.tcl > $(LAYOUT_WORK)/faults.log 2>&1 \
