@@ -39,16 +39,24 @@ proc inst_center {inst} {
 }
 
 # A chain is traced from scan_out back to scan_in: through the port buffers, then from
-# each flop's SI to the QN of the flop before it. The load that feeds scan_out and the
-# net that feeds the first SI are kept, since the chain is joined to them again.
+# each flop's SI to the QN of the flop before it. The net that feeds the first SI is kept,
+# and so is the load at which the path to scan_out leaves the last flop's functional
+# fanout, since the chain is joined to both again. Electrical repair can put buffers on the
+# last flop's QN net that also drive logic, and those must stay with that flop.
 proc trace_chain {index} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set tail_load ""
   set previous_load ""
+  set cut ""
+  set shared 0
   set flops {}
   set buffers {}
   while {1} {
+    if {![llength $flops] && !$shared && $previous_load ne ""} {
+      set cut $previous_load
+      set shared [expr {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]]}]
+    }
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$index\]"] < 0} {
@@ -59,10 +67,10 @@ proc trace_chain {index} {
     set inst [$driver getInst]
     if {[is_scan_flop $inst]} {
       if {![llength $flops]} {
-        if {$previous_load eq ""} {
+        if {$cut eq ""} {
           error "scan chain $index: scan_out is driven by a flop without a port buffer"
         }
-        set tail_load $previous_load
+        set tail_load $cut
       }
       set flops [linsert $flops 0 $inst]
       set previous_load [$inst findITerm SI]
