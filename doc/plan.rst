@@ -421,6 +421,144 @@ die                     192.240 x 120.150 um
 core                    189.000 x 116.910 um
 ======================= ==========================
 
+Size by unit
+~~~~~~~~~~~~
+
+The requirements estimate about 50,000 cells: 40,000 in the lanes, 6,000 in
+the summer and arm-current predictor, and 4,000 in intake, sequencing and the
+register port. The synthesized block has 76,331 standard cells, and the
+placement after timing repair 83,934. The planned size of each unit is its
+synthesized count below, with nothing added or taken out. ``LANES`` stays 6,
+because the six state banks (one per lane, held by the locked limits on SRAM
+area) fix it, and the count stays under the cell ceiling of 100,000.
+
+The figures come from ``make unit-size`` on run ``flow`` (record *Cells by
+unit*). The flow's synthesis keeps only the lanes and the arm stage as modules
+and flattens the other units into its top level (2,531 cells). The unit run
+repeats it with every unit kept apart, which gives 2,767 cells for those units
+and 76,679 for the block. Of the 348 cells more, 112 are the mapper's variation
+between runs in modules that are the same in both. Flops are the flow's own,
+counted by register name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 11 7 53
+
+   * - Unit
+     - Estimate
+     - Synthesized
+     - Flops
+     - Reason for the difference
+   * - Lanes (six)
+     - 40,000
+     - 61,348 (10,143 to 10,241 each)
+     - 7,092
+     - Each lane has four Booth multipliers: ``wk = w * kC`` runs beside
+       ``m2 * s``, so the chain stays three deep. With their rounding adders they
+       make up 65% of a lane (7,796 of 11,943 cells with the parts kept
+       apart). The products cross their stage registers in carry-save form
+       (474 flops), the bank port with its write-back of pairs, lone words and
+       word 0 takes 323 flops, and duty, code and address ride along the chain
+       in 189 more. About 1,460 cells of each lane are inverters behind flops,
+       which map to ``DFFHQNx1`` with an inverted output only, and fanout
+       buffers. Lanes 1 to 5 also keep 118 cells each for output tags that
+       the top does not read, since the flow keeps every lane whole.
+   * - Summer
+     - (with the predictor)
+     - 930
+     - 88
+     - One carry-save compression of the six ``v_ins`` and a final adder.
+   * - Arm stage (predictor)
+     - (with the summer)
+     - 12,564
+     - 1,634
+     - Beside the ``kL * e`` multiplier of the forward Euler step it holds two
+       more, for ``q_full`` and ``Ri0`` of each arm's new table entry. The
+       three with their rounding adders make up 54% of the stage (7,370 of
+       13,719 cells with the parts kept apart). The arm table takes 690
+       flops, the pending and active terminal-voltage sets with their port and
+       close registers 340. The per-arm accumulation, which the requirements
+       give to the summer, sits here too.
+   * - Summer and predictor
+     - 6,000
+     - 13,494
+     - 1,722
+     - Most of the excess is the two multipliers for the table entries, the
+       arm table and the terminal-voltage sets.
+   * - Sequencer
+     -
+     - 137
+     - 24
+     - Word count, strobes, bank clear and SRAM phase only.
+   * - Register bank
+     -
+     - 1,303
+     - 351
+     - Eighteen 18-bit scale registers (324 flops) with their write decode
+       and read multiplexer, the read holding register, the status register
+       and the request synchronizer.
+   * - Register port
+     -
+     - 351
+     - 53
+     - Request, address, write data and read data held on ``cfg_clk``, and the
+       acknowledge synchronizer.
+   * - Reset synchronizers and top level
+     -
+     - 46
+     - 8
+     - Four two-flop synchronizers, the reset inverters, the OR of the lane
+       status events, and the tie and buffers that hold ``scan_out`` low until
+       the chains are stitched.
+   * - Intake, sequencing and port
+     - 4,000
+     - 1,837
+     - 436
+     - Intake is the 26-bit slice register at the head of each lane, counted
+       with the lanes. Every word is taken in its own cycle, so intake needs
+       no buffer of its own, and the register port holds one transfer at a
+       time.
+   * - Block
+     - 50,000
+     - 76,679 (flow: 76,331)
+     - 9,250
+     - Lanes +21,348, summer and predictor +7,494, intake, sequencing and
+       port -2,163.
+
+Layout adds the cells below. They are counted in the database of run ``flow``
+after timing repair, whose repair report gives the same figures as ``flow4``
+of the first full pass (1,895 hold endpoints, 4,701 hold buffers, 83,934
+cells). Mux-D scan flops replace flops one for one and add no cell.
+
+==================================== =========
+Cells                                Count
+==================================== =========
+synthesized                          76,331
+synthesized, taken out               -809
+broadcast flop copies                317
+broadcast copy inverters             386
+port buffers                         462
+slew, wire and setup repair          432
+clock tree buffers                   1,321
+clock tree dummy loads               709
+clock tree latency buffers           61
+SRAM clock delay buffers             23
+hold buffers on scan inputs          660
+hold buffers behind input ports      587
+other hold buffers                   3,454
+after repair, without tie cells      83,934
+==================================== =========
+
+Most of the cells taken out are the 766 buffers and inverters of the
+broadcast nets, which the cloning step replaces by its copies (stage
+databases ``06_global_place`` and ``07_clone_broadcast`` of run ``flow``).
+Global routing and its repair bring ``flow4`` to 84,207 cells (record *First
+full pass*). The gap from the
+estimate of about 50,000 to the placed count of about 84,000 is therefore
+26,331 cells of synthesized logic, mostly the lanes and the arm stage
+above, and 7,603 cells from layout, of which 4,701 are hold buffers and
+2,114 belong to the clock tree.
+
 RTL freeze
 ~~~~~~~~~~
 
