@@ -51,4 +51,5 @@ fill, GDS and parts of the sign-off run while flow3 was being routed.
 
 Records: synth-size (cell count and ``LANES``), place-first (the first
 placements and the remaining timing gap), first-pass (broadcast cloning, clock
-tree, repair, routing and sign-off).
+tree, repair, routing and sign-off), rtl-scan-inputs (the ``rtl`` check on
+each stage database, and the scan inputs that change its verdict).
