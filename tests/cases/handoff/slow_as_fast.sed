@@ -1,0 +1,1 @@
+s/^library (mmcs_SS)/library (mmcs_FF)/
