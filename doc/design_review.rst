@@ -173,3 +173,55 @@ network link.
        ``TerminalVoltage.test_word_in_strobe_cycle_belongs_to_next_step``,
        ``TerminalVoltage.test_word_during_step_waits``,
        ``TerminalVoltage.test_strobe_before_last_close_keeps_step_set``
+
+Review of the size breakdown
+----------------------------
+
+The synthesized size by unit (``make unit-size``, record unit-size) showed
+logic that no output or later stage uses. None of it has been removed yet, so
+each finding is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Lanes 1 to 5 each keep their output tags (``arm_tag``, ``ins_arm``,
+       ``last_tag``, ``first_tag[12:6]`` and ``valid[12]``), 118 cells and
+       56 flops a lane, but the top reads only lane 0's copy. Synthesis keeps
+       them because each lane stays a module, and 240 of those flops are
+       still in the database after timing repair.
+     - minor
+     - Open. The top can take the tags from lane 0 alone and the other lanes
+       can leave them unconnected, so that synthesis removes them.
+     - ``make unit-size`` (590 cells in all)
+   * - S2
+     - Bits 31:28 of the odd half of each bank word (``pair_high_7``,
+       ``high_read``, ``lone_data[63:60]``, ``write_data[63:60]``) are
+       written as zero on every bank write and read back unused, 16 flops a
+       lane.
+     - minor
+     - Open. The reserved bits can be tied to zero at the SRAM's data input.
+     - ``make unit-size``
+   * - S3
+     - State bits 27:24 (gate code and clamp flags) are stored and carried
+       by about 34 flops a lane, but ``held_next`` uses only
+       ``read_data[23:0]`` and no port reads the bank.
+     - minor
+     - Open. The requirements give each submodule 8 state bits, so the bits
+       stay until the specification says whether they must be observable.
+     - ``make unit-size``
+   * - S4
+     - ``inserted_11`` is a 24-bit register a lane with no logic between
+       ``inserted_10`` and ``v_ins`` (144 flops). It is the spare cycle of the
+       latency table, which already holds one cycle of margin (22 against
+       the limit of 23).
+     - minor
+     - Open. Removing it shortens the arm latency by one cycle, and the
+       bench's latency figures and the gate-level latency check move with it.
+     - ``make unit-size``, ``make gate-latency``
