@@ -599,9 +599,31 @@ the interface specification (section Pin order). The north edge carries the
 network link west of the centre, the clocks and resets at the centre, and the
 register port east of it. The west edge carries the scan ports.
 
-Signals use M1 to M7. The power grid has rails on M1 and M2, straps on M5 and
-M6 and on M8 and M9, with M7 used for vias only. The SRAM supply pins join the
-M5 straps over each macro.
+Signals use M1 to M7. The power grid has rails on M1 and M2 and straps on M5
+to M9. Every via array stands where two straps of the grid cross, so none builds
+a pad wider than its layers allow. The SRAM supply pins join the M5 straps over
+each macro.
+
+============ ============ ============ ========== ==============================
+Layer        Width (um)   Pitch (um)   Direction  Joins
+============ ============ ============ ========== ==============================
+M1, M2       0.018        0.54         rails      M5 by stacked vias
+M5           0.12         5.4          vertical   M6
+M6           0.288        5.4          horizontal M7
+M7           0.544        10.8         vertical   M8
+M8           1.6          5.4          horizontal M9
+M9           1.6          50/9         vertical   block pins, bumps
+============ ============ ============ ========== ==============================
+
+Pitches are for one net, with VDD and VSS straps spaced evenly. M8 and M9
+carry no signals, so they are spaced at the deck's 1 um rule for long edges,
+and M7 gives up about 10% of its tracks. The chip's bumps stand 50 um apart
+for each rail, VSS offset by half a pitch, and each 16 um bump covers three M9
+straps of its net. The static drop must stay within 3% of the 0.7 V supply
+on the workload's power. Run flow8 gives 1.09% on VDD and 2.60% on VSS, so
+VSS holds 0.4 points of margin. Its worst point is a rail segment beside the
+clock root buffers at the top edge of lane 2's SRAM, 16 mV above the cells
+within 3 um of it (record ir-grid).
 
 Clocking and scan
 -----------------

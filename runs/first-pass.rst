@@ -307,3 +307,57 @@ most 595 flops and one of 53, 659 shift cycles). The first iteration of
 ``flow4``'s detailed route took 52 minutes at 8 threads beside the sign-off
 run of ``flow3``; the route with all iterations allowed was still running
 when this record was written.
+
+Sign-off of flow8
+-----------------
+
+``make signoff RUN=flow NUM_CORES=10 SIGNOFF_ARGS=--record`` (commit 461098d
+plus the merge of the project checks) finished flow8's routed database, streamed
+it (KLayout, 2 minutes) and ran ``signoff run`` in modes func and shift
+(12 minutes at 10 jobs, ``runs/flow8-signoff.log``, ``runs/signoff.csv``). The
+verdict was SIGNOFF FAIL, because seven rows of ``signoff/pending`` no longer
+had anything under them: routing, drc, lvs, setup, clock slew, IR drop and
+rtl now pass. The rows were removed. What still fails:
+
+* hold: -20.9 ps at SS, -13.6 ps at TT and -11.4 ps at FF, from ``scan_in[7]``
+  to the SI pin of ``g_lane[2].u_lane/vcap[3]``, the first flop of chain 7,
+  in both modes. The port's input delay counts from
+  ``u_summer.row_sum_13[18]``, clocked at 273 ps, while the chain's first flop
+  is clocked at 336 ps, and the path holds only its port buffer.
+* electrical: two pins over 0.32 ns of slew at SS, ``_3183_/A`` (0.3648 ns)
+  and ``g_lane[5].u_lane/_11521_/Y`` (0.3483 ns).
+
+==================== ========================= ===============================
+Check                flow3                     flow8
+==================== ========================= ===============================
+routing              4,313 violations, 959     0
+                     shorts
+drc                  250 markers, 12 rules     0 (41,984 markers in 16 rules
+                                               that stock blocks break too)
+lvs                  253 shorted groups        0
+setup, SS            -35.3 ps                  +7.9 ps
+hold, SS / TT / FF   -16.3 / -8.2 / -4.7 ps    -20.9 / -13.6 / -11.4 ps
+clock slew, TT       101.1 ps at 14 pins       53.0 ps (limit 60)
+port-register skew   passed                    30.8 ps at SS (limit 50)
+data slew, SS        4 pins over 0.32 ns       2 pins over 0.32 ns
+IR drop VDD / VSS    4.79% / 6.55%             1.09% / 2.60%
+power, TT, workload  46.49 mW                  45.56 mW
+wire length          --                        430,108 um
+rtl                  tool row                  passed (6 of 6)
+==================== ========================= ===============================
+
+The stock rule classes in the 52 windows the deck read, with their markers,
+are V7.M8.AUX.2 (20,985), V4.M5.AUX.2 (6,155), V6.M7.AUX.2 (4,293),
+V2.M3.AUX.2 (3,005), M1.S.2 (2,167), LIG.S.4-5 (2,035), V5.M6.AUX.2 (1,764),
+M4.S.5 (896), V1.S.4 (425), LIG.LISD.S.7 (56), V0.S.1 (55), M1.S.6 (45),
+GATE.ACTIVE.S.4 (43), M5.S.5 (38), M4.S.3 (12) and M4.S.4 (10). Most of the
+V7.M8.AUX.2 markers are the V7 arrays inside the 1.6 um M8 straps of the new
+grid.
+
+The project's checks passed on the same database: check-layout (broadcast
+fanout 16, 0 of 828 flops over; SLVT 0.12%; core utilization 62.55%),
+scan-shift (17 chains, 659 shift cycles), gate-latency (22 cycles on the
+workload and vector runs, limit 23), xstate, and each failing case failed as
+it must. ``rtl`` passed without a change to its verdict's cause being known:
+the record rtl-scan-inputs shows its verdict following the scan connections,
+and flow8's chains are connected differently from flow3's.

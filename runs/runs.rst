@@ -32,6 +32,11 @@ flow, fifth      global route (3)   +5.1 (1)  0 (1)     -9.3 (1) stopped    14,8
 flow2            global route       -11.4     -23.7     +7.6     0          7,633      86,847 (2)
 flow3            GDS (5)            -13.7     -18.2     +6.3     0          8,971      88,201 (2)
 flow4            global route (6)   0.0       0         +8.0     0          4,701      83,934 (2)
+flow5            route, iter. 0 (7) 0.0       0         +8.0     0          4,701      83,934 (2)
+flow6            global route (8)   -22.7     -25.3     +8.0     0          4,701      83,978 (2)
+flow7            route, iter. 0 (9) 0.0       0         +8.0     0          4,746      83,970 (2)
+flow8            GDS (11)           +7.9      0         -20.9    0          4,745      84,128 (4)
+flow9            global route (10)  -5.3      -6.1      +7.8     0          4,535      83,872 (2)
 ================ ================== ========= ========= ======== ========== ========== ===========
 
 (1) After repair, placement parasitics. (2) After repair at placement.
@@ -45,12 +50,23 @@ extracted timing gives setup -35.3 ps and hold -16.3 ps at SS. (6) Scan
 chains cut again by clock leaf after the tree, and more of M2 and M3 held
 back in global routing; its detailed route was running when this table was
 written.
+(7) flow4 rebuilt on a new machine, to the cell; the router's first
+iteration only, for the violation map. Its scan re-cut changed the function
+(record routability). (8) The power grid of the record ir-grid alone. (9)
+SRAMs in their lane groups and one site of padding at legalization, on
+flow6's grid; the scan re-cut still changed the function. (10) flow8 with
+``AO221x1`` barred from synthesis and repair; its first routing iteration
+was stopped at 20%. (11) Slack from sign-off on the routed, extracted
+database: setup at SS in mode func, hold the worst of SS, TT and FF; the
+router left no violation.
 
 Run ``dry`` is an unrouted copy of the global route of flow3, taken through
 fill, GDS and parts of the sign-off run while flow3 was being routed.
 
 Records: synth-size (cell count and ``LANES``), place-first (the first
 placements and the remaining timing gap), first-pass (broadcast cloning, clock
-tree, repair, routing and sign-off), unit-size (cells by unit against the
+tree, repair, routing and sign-off, flow3 and flow8), routability (violation
+maps, the SRAM groups, padding and the scan re-cut), ir-grid (the power grid
+and its drop), unit-size (cells by unit against the
 estimate, and the cells that layout adds), rtl-scan-inputs (the ``rtl`` check
 on each stage database, and the scan inputs that change its verdict).
