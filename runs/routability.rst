@@ -61,9 +61,9 @@ free on each side of a cell (``PLACE_PADDING``).
 flow6: the new power grid alone
 -------------------------------
 
-flow6 (commit bf43be3 without the placement changes) changed only the power
+flow6, run from the working tree before commit bf43be3, changed only the power
 grid (see the record ir-grid). Global route needed 14 extra iterations
-against 76 in flow5, at the same demand, and repair at global route left
+against 77 in flow5, at the same demand, and repair at global route left
 -22.7 ps on one path in lane 5. It was not routed.
 
 flow7: SRAMs in their groups and padding
@@ -78,7 +78,7 @@ Figure                          flow5        flow7
 global-route demand M2 / M3     150,630 /    150,359 /
                                 273,711      272,865
 global-route demand, all layers 894,243      754,077
-extra overflow iterations       76           12
+extra overflow iterations       77           12
 setup / hold at global route    0.0 / +8.0   0.0 / +8.0
 violations after iteration 0    30,222       20,504
 M2 end-of-line keep-out         8,463        7,200
