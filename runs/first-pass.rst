@@ -361,3 +361,8 @@ workload and vector runs, limit 23), xstate, and each failing case failed as
 it must. ``rtl`` passed without a change to its verdict's cause being known:
 the record rtl-scan-inputs shows its verdict following the scan connections,
 and flow8's chains are connected differently from flow3's.
+
+``runs/flow8-timing.txt`` lists the worst path of each group in the sign-off
+run's timing reports of flow8, setup and hold at SS, TT and FF in both
+modes, written by ``scripts/timing_excerpt.py`` from
+``build/signoff/flow/timing``.
