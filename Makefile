@@ -23,7 +23,7 @@ COMMON := flow/config.mk flow/setup.tcl $(SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan tapcell pdn scan_swap global_place clone_broadcast scan_stitch place
-.PHONY: cts repair_timing global_route detail_route final
+.PHONY: cts repair_timing global_route detail_route eco final
 .PHONY: check-floorplan test-check-floorplan clean FORCE
 all: place
 
@@ -40,6 +40,7 @@ cts: $(BUILD)/10_cts.odb
 repair_timing: $(BUILD)/11_repair_timing.odb
 global_route: $(BUILD)/12_global_route.odb
 detail_route: $(BUILD)/13_detail_route.odb
+eco: $(BUILD)/13_eco.odb
 final: $(BUILD)/14_final.odb
 
 # A stage reruns when the hash of its inputs changes. Each key file is rewritten only when
@@ -97,7 +98,8 @@ $(eval $(call layout_stage,09_detail_place.odb,10_cts,cts))
 $(eval $(call layout_stage,10_cts.odb,11_repair_timing,repair_timing))
 $(eval $(call layout_stage,11_repair_timing.odb,12_global_route,global_route))
 $(eval $(call layout_stage,12_global_route.odb,13_detail_route,detail_route))
-$(eval $(call layout_stage,13_detail_route.odb,14_final,final))
+$(eval $(call layout_stage,13_detail_route.odb,13_eco,eco))
+$(eval $(call layout_stage,13_eco.odb,14_final,final))
 
 # GDS
 # KLayout reads the LEFs relative to the DEF's folder, so its technology file is written

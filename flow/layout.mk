@@ -54,6 +54,13 @@ export MAX_ROUTING_LAYER = M7
 export GLOBAL_ROUTE_ADJUST = M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 # the router's own default; a first pass may stop earlier and keep the violations left
 export DETAIL_ROUTE_ITERATIONS = 64
+
+# timing ECO
+# Each round of the ECO's detailed route that stops on pin access (DRT-1231) frees the nets
+# that it names and routes again, up to this many rounds.
+export ECO_ROUTE_ROUNDS = 3
+
+# final
 # Filler comes in every flavour in the rows, since the filler placer wants one for each implant.
 export FILL_CELLS = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
 	DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
