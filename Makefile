@@ -23,7 +23,7 @@ COMMON := flow/config.mk flow/setup.tcl $(SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan tapcell pdn scan_swap global_place clone_broadcast scan_stitch place
-.PHONY: cts repair_timing global_route detail_route eco final
+.PHONY: cts repair_timing global_route detail_route eco_repair eco final
 .PHONY: check-floorplan test-check-floorplan clean FORCE
 all: place
 
@@ -40,6 +40,7 @@ cts: $(BUILD)/10_cts.odb
 repair_timing: $(BUILD)/11_repair_timing.odb
 global_route: $(BUILD)/12_global_route.odb
 detail_route: $(BUILD)/13_detail_route.odb
+eco_repair: $(BUILD)/13_eco_repair.odb
 eco: $(BUILD)/13_eco.odb
 final: $(BUILD)/14_final.odb
 
@@ -77,10 +78,10 @@ $(BUILD)/01_synth.v: $(BUILD)/01_synth.key
 
 # layout stages, each reading the database of the one before
 # A stage's key covers that database, the shared scripts and constraints, its own script
-# and the settings that these read.
+# and any others that it sources, and the settings that these read.
 define layout_stage
 $$(BUILD)/$(2).key: $$(BUILD)/$(1) FORCE
-	$$(call key,$$(BUILD)/$(1) $$(COMMON) flow/$(3).tcl,$$(call settings,$(3)))
+	$$(call key,$$(BUILD)/$(1) $$(COMMON) flow/$(3).tcl $(4),$$(call settings,$(3)))
 
 $$(BUILD)/$(2).odb: $$(BUILD)/$(2).key
 	$$(call stage,$(2),$(3))
@@ -98,7 +99,23 @@ $(eval $(call layout_stage,09_detail_place.odb,10_cts,cts))
 $(eval $(call layout_stage,10_cts.odb,11_repair_timing,repair_timing))
 $(eval $(call layout_stage,11_repair_timing.odb,12_global_route,global_route))
 $(eval $(call layout_stage,12_global_route.odb,13_detail_route,detail_route))
-$(eval $(call layout_stage,13_detail_route.odb,13_eco,eco))
+$(eval $(call layout_stage,13_detail_route.odb,13_eco_repair,eco_repair,flow/eco_timing.tcl))
+
+# The ECO's route takes one session a round, since the router reads the block once in a
+# session. A round that stops on pin access leaves 13_eco_retry.odb for the next.
+$(BUILD)/13_eco.key: $(BUILD)/13_eco_repair.odb FORCE
+	$(call key,$(BUILD)/13_eco_repair.odb $(COMMON) flow/eco.tcl flow/eco_timing.tcl,$(call settings,eco))
+
+$(BUILD)/13_eco.odb: $(BUILD)/13_eco.key
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(BUILD)/13_eco_retry.odb $(BUILD)/reports/13_eco_rounds.txt
+	@for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+		if ECO_ROUND=$$round $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/eco.tcl > $(BUILD)/logs/13_eco_$$round.log 2>&1; then \
+			cp $(BUILD)/logs/13_eco_$$round.log $(BUILD)/logs/13_eco.log; exit 0; fi; \
+		grep -v 'STA-1111\|STA-1212' $(BUILD)/logs/13_eco_$$round.log | tail -5; \
+		test -f $(BUILD)/13_eco_retry.odb || exit 1; \
+	done; exit 1
+
 $(eval $(call layout_stage,13_eco.odb,14_final,final))
 
 # GDS

@@ -1,165 +1,98 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage 13_detail_route
+# A round after the first opens the block that the round before left for it.
+set retry $build/13_eco_retry.odb
+if {[file exists $retry]} {
+  read_libraries
+  read_db $retry
+  file delete $retry
+} else {
+  open_stage 13_eco_repair
+}
+source [file join [file dirname [info script]] eco_timing.tcl]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 source $platform/fastroute.tcl
-foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUST) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_dont_use $::env(REPAIR_DONT_USE)
-set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 file mkdir $build/reports
 set block [ord::get_db_block]
 
-# parasitics of the routed wires
-# The kit has one set of extraction rules, so one extraction serves both corners. Placement
-# estimates are made first, so that repair estimates only the nets that it changes and keeps
-# the extracted values of every other net. The extraction is dropped from the database once
-# written, so that the saved block carries none.
-define_process_corner -ext_model_index 0 X
-proc read_parasitics {spef} {
-  set block [ord::get_db_block]
-  estimate_parasitics -placement
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  $block destroyParasitics [$block getNets]
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  report_parasitic_annotation
-}
-
-# Worst slack in ps: setup at SS and hold at SS and FF in mode func, and hold at the scan
-# inputs for mode shift. Shift is timed with scan_en and test_mode free, because OpenSTA
-# stops the clock at every clock gate whose SE is held at 1 and would leave the gated flops
-# of every chain untimed. Hold does not depend on the period, so the shift clock's 10 ns
-# makes no difference.
-proc picoseconds {seconds} {
-  format %.1f [expr {$seconds * 1e12}]
-}
-
-proc slack_figures {} {
-  set figures {}
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  foreach {corner check name} {slow max setup slow min hold fast min hold} {
-    set scene [sta::find_scene $corner]
-    dict set figures "func $name $corner" [picoseconds [sta::worst_slack_scene $scene $check]]
-  }
-  dict set figures "func setup TNS slow" [picoseconds [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  set scan_inputs [get_pins -hierarchical */SI]
-  foreach corner {slow fast} {
-    set paths [find_timing_paths -path_delay min -to $scan_inputs -scenes $corner -group_path_count 1]
-    if {![llength $paths]} {
-      error "no hold path ends at a scan input at $corner"
-    }
-    set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
-    dict set figures "shift hold $corner (scan inputs)" [format %.1f $worst]
-  }
-  dict set figures "max slew violations" [sta::max_slew_violation_count]
-  dict set figures "max capacitance violations" [sta::max_capacitance_violation_count]
-  return $figures
-}
-
-read_parasitics $build/13_eco.spef
-set before [slack_figures]
-puts "slack before the ECO: $before"
-
-# netlist and placement before repair
-proc inst_state {inst} {
-  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-
-set placed {}
-set connected {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [inst_state $inst]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set connected [$inst getName]/[[$iterm getMTerm] getName] [[$iterm getNet] getName]
-    }
-  }
-}
-
-# repair on extracted parasitics
-# Buffers are never removed, so that every cell of the routed netlist stays.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-
-# legalization of new and resized cells
-# Every other cell is locked in place, so that its routing stays valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [inst_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set repaired [slack_figures]
-
-# changed cells and nets
-# A net is routed again when it gained or lost a pin, or when a cell on it was added,
-# resized or moved.
-set added 0
-set added_masters {}
-set resized 0
-set moved 0
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [inst_state $inst]
-  set changed 1
-  if {![dict exists $placed $name]} {
-    incr added
-    dict incr added_masters [[$inst getMaster] getName]
-  } elseif {[lindex [dict get $placed $name] 0] ne [lindex $state 0]} {
-    incr resized
-  } elseif {[dict get $placed $name] ne $state} {
-    incr moved
-  } else {
-    set changed 0
-  }
-  foreach iterm [$inst getITerms] {
-    set key $name/[[$iterm getMTerm] getName]
-    set net [$iterm getNet]
-    set now [expr {$net eq "NULL" ? "" : [$net getName]}]
-    set was [expr {[dict exists $connected $key] ? [dict get $connected $key] : ""}]
-    if {$changed || $now ne $was} {
-      foreach net_name [list $now $was] {
-        if {$net_name ne ""} {
-          dict set touched $net_name 1
+# nets held during the route
+# Given guides, the router routes a net again over its own wires (over a million
+# violations in its first pass on this block), so only the nets that repair changed, which
+# have no wires, are routed. Every other routed net is held: its shapes are copied into
+# special wires, which the router takes as fixed, and its own wire and guides are set aside
+# and put back after.
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $shapes begin $wire
+  while {[$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
         }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
     }
   }
+  foreach object [list $shapes $path $path_shape] {
+    $object -delete
+  }
+  set guides [lmap guide [$net getGuides] {
+    list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+  }]
+  $net clearGuides
+  $wire detach
+  $net setSpecial
+  list $wire $guides
 }
-puts "ECO cells: $added added, $resized resized, $moved moved by legalization"
-puts "ECO cells added: $added_masters"
 
-set rerouted 0
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+# A released net gets its guides back, and its own wire unless it is to be routed again.
+proc release_net {net held keep_wire} {
+  lassign $held wire guides
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested jumper at_term
+    set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $created setIsJumper $jumper
+    $created setIsConnectedToTerm $at_term
+  }
+  $wire attach $net
+  if {!$keep_wire} {
+    odb::dbWire_destroy $wire
+  }
 }
-puts "ECO nets: [dict size $touched] touched, $rerouted wires removed"
-global_route -end_incremental -congestion_report_file $build/reports/13_eco_congestion.rpt
+
+set held {}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    dict set held $net [hold_net $net]
+  } elseif {[llength [$net getGuides]]} {
+    incr routed
+  }
+}
+puts "ECO route: $routed nets to route, [dict size $held] held"
 
 # detailed route
-# On a routed block the router can stop with DRT-1231 on a pin without an access point, on
-# a net that the ECO did not touch. The wires of the nets that it names are removed and the
-# route is run again.
+# The router reads the block once in a session, and takes pin access from the database,
+# since writing access points back stops on pins of held nets (DRT-0300). On a routed
+# block it can stop with DRT-1231 on a pin without an access point, on a net that the ECO
+# did not touch. The nets that it names, or that stand in a new violation, then lose their
+# wires, and the next round, in a session of its own, routes them again.
 proc access_nets {log} {
   set block [ord::get_db_block]
   set nets {}
@@ -190,28 +123,6 @@ proc access_nets {log} {
   dict values $nets
 }
 
-set route_log $build/reports/13_eco_route.log
-set round 1
-set route [list detailed_route -output_drc $build/reports/13_eco_drc.rpt \
-  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1]
-while {[catch {tee -file $route_log $route} message]} {
-  set nets [access_nets $route_log]
-  if {![llength $nets]} {
-    error "detailed route failed: $message"
-  }
-  if {$round >= $::env(ECO_ROUTE_ROUNDS)} {
-    error "detailed route still stops on pin access after $round rounds"
-  }
-  puts "detailed route round $round stopped on pin access, wires removed from [llength $nets] nets:\
-    [join [lrange [lmap net $nets {$net getName}] 0 9]]"
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  incr round
-}
-
 # Violations are keyed by type, layer and nets. A key that the detail route stage's own
 # report does not hold is new.
 proc route_violations {report} {
@@ -224,7 +135,7 @@ proc route_violations {report} {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
       set sources {}
     } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-      set sources [lsort $sources]
+      set sources [lsort [regexp -all -inline {\S+} $sources]]
     } elseif {[regexp {on Layer (\S+)} $line -> layer]} {
       lappend violations [list $type $layer {*}$sources]
     }
@@ -233,65 +144,124 @@ proc route_violations {report} {
   return $violations
 }
 
-set routed_violations [route_violations $build/reports/13_route_drc.rpt]
-set eco_violations [route_violations $build/reports/13_eco_drc.rpt]
-set known {}
-foreach violation $routed_violations {
-  dict set known $violation 1
-}
-set new_violations [lmap violation $eco_violations {expr {[dict exists $known $violation] ? [continue] : $violation}}]
-puts "router violations: [llength $routed_violations] after detailed route, [llength $eco_violations] after ECO,\
-  [llength $new_violations] new"
+set route_log $build/reports/13_eco_route.log
+set failed [catch {tee -file $route_log [list detailed_route -output_drc $build/reports/13_eco_drc.rpt \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 -no_pin_access]} message]
+set last_round [expr {$::env(ECO_ROUND) >= $::env(ECO_ROUTE_ROUNDS)}]
+if {$failed} {
+  set freed [access_nets $route_log]
+  if {![llength $freed]} {
+    error "detailed route failed: $message"
+  }
+  if {$last_round} {
+    error "detailed route still stops on pin access after $::env(ECO_ROUND) rounds"
+  }
+} else {
+  set routed_violations [route_violations $build/reports/13_route_drc.rpt]
+  set eco_violations [route_violations $build/reports/13_eco_drc.rpt]
+  set known {}
+  foreach violation $routed_violations {
+    dict set known $violation 1
+  }
+  set new_violations [lmap violation $eco_violations {expr {[dict exists $known $violation] ? [continue] : $violation}}]
+  puts "router violations: [llength $routed_violations] after detailed route, [llength $eco_violations] after ECO,\
+    [llength $new_violations] new"
 
-# timing after the ECO, on the new wires
+  set freed {}
+  if {!$last_round} {
+    foreach violation $new_violations {
+      foreach source [lrange $violation 2 end] {
+        if {![regexp {^net:(.*)$} $source -> name]} continue
+        foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+          set net [$block findNet $candidate]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend freed $net
+            break
+          }
+        }
+      }
+    }
+    set freed [lsort -unique $freed]
+  }
+}
+
+# held nets back, freed ones without their wires
+set moved_wires 0
+dict for {net entry} $held {
+  set keep [expr {$net ni $freed}]
+  release_net $net $entry $keep
+  if {$keep && [$net getWire] ne [lindex $entry 0]} {
+    incr moved_wires
+  }
+}
+if {[llength $freed]} {
+  foreach net $freed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_db $retry
+  set cause [expr {$failed ? "stopped on pin access" : "left [llength $new_violations] new violations"}]
+  set line "detailed route round $::env(ECO_ROUND): $routed nets routed, $cause, [llength $freed] nets freed"
+  set file [open $build/reports/13_eco_rounds.txt a]
+  puts $file $line
+  close $file
+  error "$line: [lrange [lmap net $freed {$net getName}] 0 9]"
+}
+
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open_nets
+  }
+}
+
+# timing on the new wires
 read_parasitics $build/13_eco.spef
 set after [slack_figures]
 
-# cells lost and SLVT share
-set lost [lmap name [dict keys $placed] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
-set slvt 0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} continue
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-}
-set slvt_share [expr {100.0 * $slvt / $cells}]
-
 # report
+# The repair stage's report gives the cells and the slack before and after repair.
+set file [open $build/reports/13_eco_repair.rpt]
+set repair_lines [split [string trimright [read $file]] \n]
+close $file
 set failures {}
-if {[llength $lost]} {
-  lappend failures "the ECO removed [llength $lost] cells (first: [lrange $lost 0 4])"
-}
 if {[llength $new_violations]} {
   lappend failures "the ECO route left [llength $new_violations] violations that the routed block did not have\
     (first: [lindex $new_violations 0])"
 }
-if {$slvt_share > $::env(SLVT_SHARE_MAX)} {
-  lappend failures "SLVT share [format %.2f $slvt_share]% is above $::env(SLVT_SHARE_MAX)%"
+if {$open_nets} {
+  lappend failures "$open_nets nets with more than one pin have no wires"
+}
+if {$moved_wires} {
+  lappend failures "$moved_wires held nets did not get their own wires back"
+}
+
+set rounds {}
+if {[file exists $build/reports/13_eco_rounds.txt]} {
+  set file [open $build/reports/13_eco_rounds.txt]
+  set rounds [split [string trimright [read $file]] \n]
+  close $file
 }
 
 set report [open $build/reports/13_eco.rpt w]
-foreach line [list \
-    "cells: $added added, $resized resized, $moved moved by legalization, [llength $lost] lost" \
-    "nets: [dict size $touched] touched, $rerouted wires removed" \
-    "detailed route: $round round(s), [llength $eco_violations] violations, [llength $new_violations] new\
-      ([llength $routed_violations] after detailed route)" \
-    "cells added by master: $added_masters" \
-    "SLVT: $slvt of $cells cells ([format %.2f $slvt_share]%, limit $::env(SLVT_SHARE_MAX)%)" \
-    "" \
-    "Before is the routed block, extracted. Repaired is after repair and legalization, with the" \
-    "changed nets estimated from placement. After is the ECO's route, extracted." \
-    "" \
-    [format "%-34s %10s %10s %10s" "slack, ps" before repaired after]] {
+foreach line $repair_lines {
+  if {[regexp {^(.{34}) +(\S+) +(\S+)$} $line -> name before repaired]} {
+    set name [string trimright $name]
+    set value [expr {[dict exists $after $name] ? [dict get $after $name] : "after"}]
+    set line [format "%-34s %10s %10s %10s" $name $before $repaired $value]
+  }
   puts $report $line
   puts $line
 }
-dict for {name value} $before {
-  set line [format "%-34s %10s %10s %10s" $name $value [dict get $repaired $name] [dict get $after $name]]
+foreach line [list \
+    "" \
+    {*}$rounds \
+    "detailed route round $::env(ECO_ROUND): $routed nets routed, [dict size $held] held,\
+      [llength $eco_violations] violations, [llength $new_violations] new ([llength $routed_violations] after detailed route)" \
+    "" \
+    "Before is the routed block, extracted. Repaired is after repair and legalization, with the" \
+    "changed nets estimated from placement. After is the ECO's route, extracted."] {
   puts $report $line
   puts $line
 }

@@ -56,9 +56,13 @@ export GLOBAL_ROUTE_ADJUST = M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 export DETAIL_ROUTE_ITERATIONS = 64
 
 # timing ECO
-# Each round of the ECO's detailed route that stops on pin access (DRT-1231) frees the nets
-# that it names and routes again, up to this many rounds.
+# A round of the ECO's route that stops on pin access (DRT-1231) or leaves new violations
+# frees the nets involved, and the next round routes them again. In the first ECO of run
+# flow, the route went from 132 violations to 7 by its fourth iteration and then kept 3 to
+# 7 through its sixteenth, each between a new net and a held one, which only the next round
+# can move. A round therefore stops well before the detailed route stage's limit.
 export ECO_ROUTE_ROUNDS = 3
+export ECO_ROUTE_ITERATIONS = 16
 
 # final
 # Filler comes in every flavour in the rows, since the filler placer wants one for each implant.

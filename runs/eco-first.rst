@@ -1,0 +1,83 @@
+First timing ECO
+================
+
+The ECO stages ran on the routed block of run ``flow`` at the scan re-cut
+(commit 461098d), whose detailed route ended with no violations. Both
+stages ran at 4 threads.
+
+Before the ECO
+--------------
+
+Extracted with the kit's rules and timed as sign-off times it, the routed
+block met setup but missed hold, every worst path ending at a scan input:
+
+============================ ======= ========
+Figure                       Before  After
+============================ ======= ========
+setup, SS (func)             +7.9    +7.8
+hold, SS (func)              -28.4   +10.2
+hold, FF (func)              -18.6   +6.5
+hold at scan inputs, SS      -28.4   +10.2
+hold at scan inputs, FF      -18.6   +6.5
+setup TNS, SS                0       0
+max slew violations          2       0
+router violations            0       0
+============================ ======= ========
+
+Slack is in ps. The global route stage's own report had given +8.0 ps of
+hold on its estimated parasitics, so the worst hold fell by 36 ps between
+that estimate and the extracted wires.
+
+Repair
+------
+
+``eco_repair`` took 4.5 minutes. It inserted two BUFx6f for the slew misses
+and 168 BUFx2 for hold, resized nothing and lost no cell, and the SLVT share
+stayed at 98 of 84,254 cells. Legalization moved only the new cells (8.7 um
+at most). Repair predicted +10.7 ps and +8.0 ps of hold at SS and FF with
+the changed nets estimated from placement; the route took 0.5 and 1.5 ps of
+that back, so the flow's 8 ps hold margin served without an ECO margin of
+its own.
+
+Route
+-----
+
+The first attempt ran ``detailed_route`` on the block with every net's
+guides in place and only the changed nets' wires removed. The router then
+routed every net again over its own wires::
+
+    Completing 30% with 811609 violations.
+    elapsed time = 00:12:22, memory = 31144.21 (MB).
+
+and was stopped. With the guides of the unchanged nets removed, it still
+swept the whole die each iteration (39 minutes and 24 GB for the first)
+and left 875 violations after it for 40 rerouted nets.
+
+The stage now holds every unchanged net as a special net, with its shapes
+copied into special wires and its own wire set aside. The router then sees
+343 nets to route among 83,788 held ones. Writing access points back stops
+on pins of held nets (DRT-0300, or a crash at the end of the route), so the
+pin access of the new cells is stored by the repair stage, and the route
+runs with ``-no_pin_access``. The router reads the block once in a session,
+so each round is a session of its own:
+
+===== ====== ================================== =======
+Round Nets   Violations by iteration            Minutes
+===== ====== ================================== =======
+1     343    132, 15, 10, 7, 7, then 3 to the   17
+             end; 6 nets of the 3 freed
+2     6      4, 0                               4
+===== ====== ================================== =======
+
+The route of round 1 peaked at 17.8 GB. Every held net got its own wire
+back, no net with more than one pin is left without a wire, and the
+antenna check found nothing. The final stage then ran on the ECO's
+database in 1.3 minutes.
+
+Not checked
+-----------
+
+The sign-off command has not been run on this database, so routing, DRC
+and LVS of the ECO rest on the router's own count. The path that frees the
+nets named in a DRT-1231 stop was run with a stand-in for the router, not
+met in a real route.
