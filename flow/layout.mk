@@ -54,6 +54,17 @@ export MAX_ROUTING_LAYER = M7
 export GLOBAL_ROUTE_ADJUST = M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 # the router's own default; a first pass may stop earlier and keep the violations left
 export DETAIL_ROUTE_ITERATIONS = 64
+
+# timing ECO
+# A round of the ECO's route that stops on pin access (DRT-1231) or leaves new violations
+# frees the nets involved, and the next round routes them again. In the first ECO of run
+# flow, the route went from 132 violations to 7 by its fourth iteration and then kept 3 to
+# 7 through its sixteenth, each between a new net and a held one, which only the next round
+# can move. A round therefore stops well before the detailed route stage's limit.
+export ECO_ROUTE_ROUNDS = 3
+export ECO_ROUTE_ITERATIONS = 16
+
+# final
 # Filler comes in every flavour in the rows, since the filler placer wants one for each implant.
 export FILL_CELLS = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
 	DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -1,0 +1,281 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# A round after the first opens the block that the round before left for it.
+set retry $build/13_eco_retry.odb
+if {[file exists $retry]} {
+  read_libraries
+  read_db $retry
+  file delete $retry
+} else {
+  open_stage 13_eco_repair
+}
+source [file join [file dirname [info script]] eco_timing.tcl]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source $platform/fastroute.tcl
+file mkdir $build/reports
+set block [ord::get_db_block]
+
+# nets held during the route
+# Given guides, the router routes a net again over its own wires (over a million
+# violations in its first pass on this block), so only the nets that repair changed, which
+# have no wires, are routed. Every other routed net is held: its shapes are copied into
+# special wires, which the router takes as fixed, and its own wire and guides are set aside
+# and put back after.
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $shapes begin $wire
+  while {[$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  foreach object [list $shapes $path $path_shape] {
+    $object -delete
+  }
+  set guides [lmap guide [$net getGuides] {
+    list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+  }]
+  $net clearGuides
+  $wire detach
+  $net setSpecial
+  list $wire $guides
+}
+
+# A released net gets its guides back, and its own wire unless it is to be routed again.
+proc release_net {net held keep_wire} {
+  lassign $held wire guides
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested jumper at_term
+    set created [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $created setIsJumper $jumper
+    $created setIsConnectedToTerm $at_term
+  }
+  $wire attach $net
+  if {!$keep_wire} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+set held {}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    dict set held $net [hold_net $net]
+  } elseif {[llength [$net getGuides]]} {
+    incr routed
+  }
+}
+puts "ECO route: $routed nets to route, [dict size $held] held"
+
+# detailed route
+# The router reads the block once in a session, and takes pin access from the database,
+# since writing access points back stops on pins of held nets (DRT-0300). On a routed
+# block it can stop with DRT-1231 on a pin without an access point, on a net that the ECO
+# did not touch. The nets that it names, or that stand in a new violation, then lose their
+# wires, and the next round, in a session of its own, routes them again.
+proc access_nets {log} {
+  set block [ord::get_db_block]
+  set nets {}
+  set file [open $log]
+  foreach line [split [read $file] \n] {
+    if {![string match {*DRT-1231*} $line]} continue
+    foreach word [regexp -all -inline {[^\s()'",]+} $line] {
+      foreach name [list $word [string map {\\ {}} $word]] {
+        set found [$block findNet $name]
+        if {$found eq "NULL"} {
+          set iterm [$block findITerm $name]
+          set inst [$block findInst $name]
+          if {$iterm ne "NULL"} {
+            set found [$iterm getNet]
+          } elseif {$inst ne "NULL"} {
+            set found [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]}}]
+          }
+        }
+        foreach net $found {
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  close $file
+  dict values $nets
+}
+
+# Violations are keyed by type, layer and nets. A key that the detail route stage's own
+# report does not hold is new.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "router report $report is missing"
+  }
+  set violations {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      set sources [lsort [regexp -all -inline {\S+} $sources]]
+    } elseif {[regexp {on Layer (\S+)} $line -> layer]} {
+      lappend violations [list $type $layer {*}$sources]
+    }
+  }
+  close $file
+  return $violations
+}
+
+set route_log $build/reports/13_eco_route.log
+set failed [catch {tee -file $route_log [list detailed_route -output_drc $build/reports/13_eco_drc.rpt \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 -no_pin_access]} message]
+set last_round [expr {$::env(ECO_ROUND) >= $::env(ECO_ROUTE_ROUNDS)}]
+if {$failed} {
+  set freed [access_nets $route_log]
+  if {![llength $freed]} {
+    error "detailed route failed: $message"
+  }
+  if {$last_round} {
+    error "detailed route still stops on pin access after $::env(ECO_ROUND) rounds"
+  }
+} else {
+  set routed_violations [route_violations $build/reports/13_route_drc.rpt]
+  set eco_violations [route_violations $build/reports/13_eco_drc.rpt]
+  set known {}
+  foreach violation $routed_violations {
+    dict set known $violation 1
+  }
+  set new_violations [lmap violation $eco_violations {expr {[dict exists $known $violation] ? [continue] : $violation}}]
+  puts "router violations: [llength $routed_violations] after detailed route, [llength $eco_violations] after ECO,\
+    [llength $new_violations] new"
+
+  set freed {}
+  if {!$last_round} {
+    foreach violation $new_violations {
+      foreach source [lrange $violation 2 end] {
+        if {![regexp {^net:(.*)$} $source -> name]} continue
+        foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+          set net [$block findNet $candidate]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend freed $net
+            break
+          }
+        }
+      }
+    }
+    set freed [lsort -unique $freed]
+  }
+}
+
+# held nets back, freed ones without their wires
+set moved_wires 0
+dict for {net entry} $held {
+  set keep [expr {$net ni $freed}]
+  release_net $net $entry $keep
+  if {$keep && [$net getWire] ne [lindex $entry 0]} {
+    incr moved_wires
+  }
+}
+if {[llength $freed]} {
+  foreach net $freed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_db $retry
+  set cause [expr {$failed ? "stopped on pin access" : "left [llength $new_violations] new violations"}]
+  set line "detailed route round $::env(ECO_ROUND): $routed nets routed, $cause, [llength $freed] nets freed"
+  set file [open $build/reports/13_eco_rounds.txt a]
+  puts $file $line
+  close $file
+  error "$line: [lrange [lmap net $freed {$net getName}] 0 9]"
+}
+
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open_nets
+  }
+}
+
+# timing on the new wires
+read_parasitics $build/13_eco.spef
+set after [slack_figures]
+
+# report
+# The repair stage's report gives the cells and the slack before and after repair.
+set file [open $build/reports/13_eco_repair.rpt]
+set repair_lines [split [string trimright [read $file]] \n]
+close $file
+set failures {}
+if {[llength $new_violations]} {
+  lappend failures "the ECO route left [llength $new_violations] violations that the routed block did not have\
+    (first: [lindex $new_violations 0])"
+}
+if {$open_nets} {
+  lappend failures "$open_nets nets with more than one pin have no wires"
+}
+if {$moved_wires} {
+  lappend failures "$moved_wires held nets did not get their own wires back"
+}
+
+set rounds {}
+if {[file exists $build/reports/13_eco_rounds.txt]} {
+  set file [open $build/reports/13_eco_rounds.txt]
+  set rounds [split [string trimright [read $file]] \n]
+  close $file
+}
+
+set report [open $build/reports/13_eco.rpt w]
+foreach line $repair_lines {
+  if {[regexp {^(.{34}) +(\S+) +(\S+)$} $line -> name before repaired]} {
+    set name [string trimright $name]
+    set value [expr {[dict exists $after $name] ? [dict get $after $name] : "after"}]
+    set line [format "%-34s %10s %10s %10s" $name $before $repaired $value]
+  }
+  puts $report $line
+  puts $line
+}
+foreach line [list \
+    "" \
+    {*}$rounds \
+    "detailed route round $::env(ECO_ROUND): $routed nets routed, [dict size $held] held,\
+      [llength $eco_violations] violations, [llength $new_violations] new ([llength $routed_violations] after detailed route)" \
+    "" \
+    "Before is the routed block, extracted. Repaired is after repair and legalization, with the" \
+    "changed nets estimated from placement. After is the ECO's route, extracted."] {
+  puts $report $line
+  puts $line
+}
+foreach failure $failures {
+  puts $report "FAIL $failure"
+}
+close $report
+if {[llength $failures]} {
+  error [join $failures "; "]
+}
+
+check_antennas -verbose
+global_connect
+check_supplies
+save_stage 13_eco
+
+timing_report $build/reports/13_eco_timing.rpt
