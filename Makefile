@@ -17,7 +17,7 @@ OPENROAD ?= openroad
 ORFS_WORK := $(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NICKNAME)/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
-	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(call stage_threads,01_synth) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 SDC := constraints/func.sdc constraints/mmcs.sdc
 COMMON := flow/config.mk flow/setup.tcl $(SDC)
 
@@ -44,6 +44,14 @@ eco_repair: $(BUILD)/13_eco_repair.odb
 eco: $(BUILD)/13_eco.odb
 final: $(BUILD)/14_final.odb
 
+# Threads of each stage, fixed whatever NUM_CORES says, since placement, repair and above
+# all the router give another result on another count. They are those of run flow10, so a
+# run from a clean checkout repeats it. A stage's key holds its count.
+STAGE_THREADS := 01_synth:8 02_floorplan:8 03_tapcell:8 04_pdn:8 05_scan_swap:8 06_global_place:8 \
+	07_clone_broadcast:8 08_scan_stitch:8 09_detail_place:8 10_cts:8 11_repair_timing:4 12_global_route:4 \
+	13_detail_route:10 13_eco_repair:4 13_eco:4 14_final:10
+stage_threads = $(or $(patsubst $(1):%,%,$(filter $(1):%,$(STAGE_THREADS))),$(error no thread count for stage $(1)))
+
 # A stage reruns when the hash of its inputs changes. Each key file is rewritten only when
 # its content differs, so make sees a new date exactly then.
 define key
@@ -62,13 +70,13 @@ endef
 # each stage is one openroad session that reads the previous database and writes its own
 define stage
 	@mkdir -p $(BUILD)/logs
-	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	$(OPENROAD) -no_init -exit -threads $(call stage_threads,$(1)) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 		|| { grep -v 'STA-1111\|STA-1212' $(BUILD)/logs/$(1).log | tail -20; exit 1; }
 endef
 
 # synthesis
 $(BUILD)/01_synth.key: FORCE
-	$(call key,$(RTL_FILES) flow/config.mk)
+	$(call key,$(RTL_FILES) flow/config.mk,echo "threads = $(call stage_threads,01_synth)";)
 
 $(BUILD)/01_synth.v: $(BUILD)/01_synth.key
 	rm -rf $(ORFS_WORK)
@@ -81,7 +89,7 @@ $(BUILD)/01_synth.v: $(BUILD)/01_synth.key
 # and any others that it sources, and the settings that these read.
 define layout_stage
 $$(BUILD)/$(2).key: $$(BUILD)/$(1) FORCE
-	$$(call key,$$(BUILD)/$(1) $$(COMMON) flow/$(3).tcl $(4),$$(call settings,$(3)))
+	$$(call key,$$(BUILD)/$(1) $$(COMMON) flow/$(3).tcl $(4),$$(call settings,$(3)) echo "threads = $$(call stage_threads,$(2))";)
 
 $$(BUILD)/$(2).odb: $$(BUILD)/$(2).key
 	$$(call stage,$(2),$(3))
@@ -99,18 +107,18 @@ $(eval $(call layout_stage,09_detail_place.odb,10_cts,cts))
 $(eval $(call layout_stage,10_cts.odb,11_repair_timing,repair_timing))
 $(eval $(call layout_stage,11_repair_timing.odb,12_global_route,global_route))
 $(eval $(call layout_stage,12_global_route.odb,13_detail_route,detail_route))
-$(eval $(call layout_stage,13_detail_route.odb,13_eco_repair,eco_repair,flow/eco_timing.tcl))
+$(eval $(call layout_stage,13_detail_route.odb,13_eco_repair,eco_repair,flow/eco_timing.tcl flow/extract.tcl))
 
 # The ECO's route takes one session a round, since the router reads the block once in a
 # session. A round that stops on pin access leaves 13_eco_retry.odb for the next.
 $(BUILD)/13_eco.key: $(BUILD)/13_eco_repair.odb FORCE
-	$(call key,$(BUILD)/13_eco_repair.odb $(COMMON) flow/eco.tcl flow/eco_timing.tcl,$(call settings,eco))
+	$(call key,$(BUILD)/13_eco_repair.odb $(COMMON) flow/eco.tcl flow/eco_timing.tcl flow/extract.tcl,$(call settings,eco) echo "threads = $(call stage_threads,13_eco)";)
 
 $(BUILD)/13_eco.odb: $(BUILD)/13_eco.key
 	@mkdir -p $(BUILD)/logs
 	@rm -f $(BUILD)/13_eco_retry.odb $(BUILD)/reports/13_eco_rounds.txt
 	@for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
-		if ECO_ROUND=$$round $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/eco.tcl > $(BUILD)/logs/13_eco_$$round.log 2>&1; then \
+		if ECO_ROUND=$$round $(OPENROAD) -no_init -exit -threads $(call stage_threads,13_eco) flow/eco.tcl > $(BUILD)/logs/13_eco_$$round.log 2>&1; then \
 			cp $(BUILD)/logs/13_eco_$$round.log $(BUILD)/logs/13_eco.log; exit 0; fi; \
 		grep -v 'STA-1111\|STA-1212' $(BUILD)/logs/13_eco_$$round.log | tail -5; \
 		test -f $(BUILD)/13_eco_retry.odb || exit 1; \

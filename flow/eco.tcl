@@ -216,8 +216,14 @@ foreach net [$block getNets] {
   }
 }
 
+# The block is saved before it is extracted, and extracted from the saved file.
+check_antennas -verbose
+global_connect
+check_supplies
+save_stage 13_eco
+
 # timing on the new wires
-read_parasitics $build/13_eco.spef
+read_parasitics $build/13_eco.odb $build/13_eco.spef
 set after [slack_figures]
 
 # report
@@ -272,10 +278,5 @@ close $report
 if {[llength $failures]} {
   error [join $failures "; "]
 }
-
-check_antennas -verbose
-global_connect
-check_supplies
-save_stage 13_eco
 
 timing_report $build/reports/13_eco_timing.rpt

@@ -14,7 +14,7 @@ set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PA
 file mkdir $build/reports
 set block [ord::get_db_block]
 
-read_parasitics $build/13_eco_repair.spef
+read_parasitics $build/13_detail_route.odb $build/13_eco_repair.spef
 set before [slack_figures]
 puts "slack before the ECO: $before"
 

@@ -1,15 +1,18 @@
 # parasitics of the routed wires
-# The kit has one set of extraction rules, so one extraction serves both corners. Placement
-# estimates are made first, so that repair estimates only the nets that it changes and keeps
-# the extracted values of every other net. The extraction is dropped from the database once
-# written, so that the saved block carries none.
-define_process_corner -ext_model_index 0 X
-proc read_parasitics {spef} {
-  set block [ord::get_db_block]
+# The kit has one set of extraction rules, so one extraction serves both corners. The saved
+# database is extracted in a session of its own (extract.tcl), which leaves this session's
+# wires as the router made them. Placement estimates are made first, so that repair
+# estimates only the nets that it changes and keeps the extracted values of every other net.
+set ::extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
+proc read_parasitics {db spef} {
   estimate_parasitics -placement
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  $block destroyParasitics [$block getNets]
+  set log [file rootname $spef].log
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $spef
+  file delete $spef
+  if {[catch {exec openroad -no_init -exit -threads 1 $::extract_script >& $log} message] || ![file exists $spef]} {
+    error "extraction of $db failed (log $log): $message"
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
