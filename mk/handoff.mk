@@ -47,11 +47,15 @@ $(HANDOFF)/mmcs_%.sdc: constraints/%.sdc constraints/mmcs.sdc scripts/handoff_sd
 		$(HANDOFF_DB) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mmcs_$(corner).spef)
 	$(call handoff_session,handoff_sdc,sdc_$*,HANDOFF_MODE=$*)
 
-# write_timing_model counts a clock port's driving cell into every arc, so the timing models
-# are written from the functional constraints without the two on clk and cfg_clk.
+# write_timing_model counts a port's driving cell into the port's arcs, and the chip's own
+# driver then comes on top. A clock port's cell entered every arc (25 ps). With the data
+# inputs' cells, the models of run flow8 read input setup worse and input hold better than
+# the netlist by 2.5 ps per fF of the port's capacitance, 6.3 ps at vi_event[71]; without
+# them, within 4.6 ps. The timing models are therefore written from the functional
+# constraints without any set_driving_cell.
 $(HANDOFF_WORK)/views_func.sdc: $(HANDOFF)/mmcs_func.sdc
-	grep -v '^set_driving_cell .*\[get_ports {\(clk\|cfg_clk\)}\]$$' $< > $@
-	@test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 2 || { echo "$< has not one driving cell on each clock port"; exit 1; }
+	grep -v '^set_driving_cell ' $< > $@
+	@grep -q '^set_driving_cell .*\[get_ports {clk}\]$$' $< || { echo "$< has no driving cell on clk"; exit 1; }
 
 # timing model of the block, one session a corner
 $(HANDOFF)/mmcs_%.lib: $(HANDOFF)/mmcs_%.spef $(HANDOFF_WORK)/views_func.sdc scripts/handoff_model.tcl scripts/handoff_setup.tcl $(HANDOFF_DB)

@@ -1,9 +1,10 @@
 First timing ECO
 ================
 
-The ECO stages ran on the routed block of run ``flow`` at the scan re-cut
-(commit 461098d), whose detailed route ended with no violations. Both
-stages ran at 4 threads.
+The ECO stages ran on the routed block of run flow8 (commit 461098d),
+whose detailed route ended with no violations. Both stages ran at 4
+threads. This first ECO is run flow10; its sign-off, and the change that
+it called for, are at the end (run flow11).
 
 Before the ECO
 --------------
@@ -77,7 +78,46 @@ database in 1.3 minutes.
 Not checked
 -----------
 
-The sign-off command has not been run on this database, so routing, DRC
-and LVS of the ECO rest on the router's own count. The path that frees the
-nets named in a DRT-1231 stop was run with a stand-in for the router, not
-met in a real route.
+When this section was written, the sign-off command had not run on the
+database, so routing, DRC and LVS of the ECO rested on the router's own
+count. The path that frees the nets named in a DRT-1231 stop was run with a
+stand-in for the router, not met in a real route; it has still not been met
+in one.
+
+Sign-off of flow10
+------------------
+
+``make signoff`` on flow10 (14 minutes at ``-j 10``) passed timing: the
+two rows of ``signoff/pending`` for hold and slew had nothing left under
+them. It failed routing, DRC and LVS on wires that the ECO had not routed:
+
+=============================== ====================================
+Check                           flow10
+=============================== ====================================
+routing, M2 minimum area        21,615
+routing, M3 minimum area        1,072
+routing, corner spacing M2-M6   6,242
+routing, end of line, spacing   21 (M3, M4)
+drc, V1 enclosure by M2         18,431 (in the 52 windows drawn)
+drc, M2 and M3 corner spacing   1,033
+drc, M4 spacing, V1 corners     4
+lvs, gds/wires                  5 M2 wire ends missing from the GDS
+=============================== ====================================
+
+The command's own note named the cause: no wire of the block had a patch,
+and ``extract_parasitics`` drops them. Both ECO stages had extracted the
+block inside the session that then saved it. The extraction also wrote
+the wires of 17,790 nets that the ECO had not changed into new paths, the
+same shapes by the database's count, in which an inner point keeps its own
+segment's extension; the DEF's readers drop that extension, and that was
+where the five M2 ends went missing.
+
+A split of every wire into one path per segment, tried in the final stage,
+cleared the five LVS ends but left every routing and DRC count as it was,
+and it broke the command's own extraction (nets written to the SPEF
+without connections), so it was dropped.
+
+The ECO stages now extract in a session of their own (``flow/extract.tcl``)
+that reads the saved database, writes the SPEF and saves nothing. The ECO
+route saves its block before it extracts it for the slack report.
+
