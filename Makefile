@@ -62,7 +62,7 @@ endef
 
 # the values of the flow/layout.mk settings that a stage's scripts read, overrides included
 define settings
-grep -ohE 'env\([A-Z0-9_]+\)' flow/$(1).tcl flow/setup.tcl $(PLATFORM_DIR)/fastroute.tcl | sort -u \
+grep -ohE 'env\([A-Z0-9_]+\)' flow/$(1).tcl $(2) flow/setup.tcl $(PLATFORM_DIR)/fastroute.tcl | sort -u \
 	| sed -E 's/env\((.*)\)/\1/' | while read name; do \
 		if grep -q "^export $$name " flow/layout.mk; then echo "$$name = $$(printenv $$name)"; fi; done;
 endef
@@ -89,7 +89,7 @@ $(BUILD)/01_synth.v: $(BUILD)/01_synth.key
 # and any others that it sources, and the settings that these read.
 define layout_stage
 $$(BUILD)/$(2).key: $$(BUILD)/$(1) FORCE
-	$$(call key,$$(BUILD)/$(1) $$(COMMON) flow/$(3).tcl $(4),$$(call settings,$(3)) echo "threads = $$(call stage_threads,$(2))";)
+	$$(call key,$$(BUILD)/$(1) $$(COMMON) flow/$(3).tcl $(4),$$(call settings,$(3),$(4)) echo "threads = $$(call stage_threads,$(2))";)
 
 $$(BUILD)/$(2).odb: $$(BUILD)/$(2).key
 	$$(call stage,$(2),$(3))
@@ -111,8 +111,9 @@ $(eval $(call layout_stage,13_detail_route.odb,13_eco_repair,eco_repair,flow/eco
 
 # The ECO's route takes one session a round, since the router reads the block once in a
 # session. A round that stops on pin access leaves 13_eco_retry.odb for the next.
+ECO_SCRIPTS := flow/eco_timing.tcl flow/extract.tcl flow/eco_rules.tcl flow/eco_check.tcl
 $(BUILD)/13_eco.key: $(BUILD)/13_eco_repair.odb FORCE
-	$(call key,$(BUILD)/13_eco_repair.odb $(COMMON) flow/eco.tcl flow/eco_timing.tcl flow/extract.tcl,$(call settings,eco) echo "threads = $(call stage_threads,13_eco)";)
+	$(call key,$(BUILD)/13_eco_repair.odb $(COMMON) flow/eco.tcl $(ECO_SCRIPTS),$(call settings,eco,$(ECO_SCRIPTS)) echo "threads = $(call stage_threads,13_eco)";)
 
 $(BUILD)/13_eco.odb: $(BUILD)/13_eco.key
 	@mkdir -p $(BUILD)/logs

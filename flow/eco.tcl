@@ -10,6 +10,7 @@ if {[file exists $retry]} {
   open_stage 13_eco_repair
 }
 source [file join [file dirname [info script]] eco_timing.tcl]
+source [file join [file dirname [info script]] eco_rules.tcl]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -76,15 +77,16 @@ proc release_net {net held keep_wire} {
 }
 
 set held {}
-set routed 0
+set routed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
     dict set held $net [hold_net $net]
   } elseif {[llength [$net getGuides]]} {
-    incr routed
+    lappend routed_nets $net
   }
 }
+set routed [llength $routed_nets]
 puts "ECO route: $routed nets to route, [dict size $held] held"
 
 # detailed route
@@ -121,27 +123,6 @@ proc access_nets {log} {
   }
   close $file
   dict values $nets
-}
-
-# Violations are keyed by type, layer and nets. A key that the detail route stage's own
-# report does not hold is new.
-proc route_violations {report} {
-  if {![file exists $report]} {
-    error "router report $report is missing"
-  }
-  set violations {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-      set sources {}
-    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-      set sources [lsort [regexp -all -inline {\S+} $sources]]
-    } elseif {[regexp {on Layer (\S+)} $line -> layer]} {
-      lappend violations [list $type $layer {*}$sources]
-    }
-  }
-  close $file
-  return $violations
 }
 
 set route_log $build/reports/13_eco_route.log
@@ -185,15 +166,39 @@ if {$failed} {
   }
 }
 
-# held nets back, freed ones without their wires
+# held nets back
 set moved_wires 0
 dict for {net entry} $held {
-  set keep [expr {$net ni $freed}]
-  release_net $net $entry $keep
-  if {$keep && [$net getWire] ne [lindex $entry 0]} {
+  release_net $net $entry 1
+  if {[$net getWire] ne [lindex $entry 0]} {
     incr moved_wires
   }
 }
+
+# The router takes a held net's shapes as fixed and does not hold the new wires to every
+# rule against them (eco_rules.tcl). The block is checked again in a session of its own, in
+# windows around the wires of the nets routed in this round, and both nets of each violation
+# that names one of those are freed for the next round, where neither is held.
+set check_violations {}
+if {!$failed} {
+  set routed_here {}
+  foreach net $routed_nets {
+    dict set routed_here $net 1
+  }
+  foreach violation [rule_check $routed_nets] {
+    set nets [violation_nets $violation]
+    if {[llength [lmap net $nets {expr {[dict exists $routed_here $net] ? $net : [continue]}}]]} {
+      lappend check_violations $violation
+      if {!$last_round} {
+        lappend freed {*}$nets
+      }
+    }
+  }
+  set freed [lsort -unique $freed]
+  puts "rule check: [llength $check_violations] violations name a net routed in this round"
+}
+
+# freed nets lose their wires
 if {[llength $freed]} {
   foreach net $freed {
     if {[$net getWire] ne "NULL"} {
@@ -201,7 +206,8 @@ if {[llength $freed]} {
     }
   }
   write_db $retry
-  set cause [expr {$failed ? "stopped on pin access" : "left [llength $new_violations] new violations"}]
+  set cause [expr {$failed ? "stopped on pin access" : "left [llength $new_violations] new violations, and the rule check\
+    [llength $check_violations]"}]
   set line "detailed route round $::env(ECO_ROUND): $routed nets routed, $cause, [llength $freed] nets freed"
   set file [open $build/reports/13_eco_rounds.txt a]
   puts $file $line
@@ -242,6 +248,10 @@ if {$open_nets} {
 if {$moved_wires} {
   lappend failures "$moved_wires held nets did not get their own wires back"
 }
+if {[llength $check_violations]} {
+  lappend failures "the rule check found [llength $check_violations] violations at nets routed in the last round\
+    (first: [lindex $check_violations 0])"
+}
 
 set rounds {}
 if {[file exists $build/reports/13_eco_rounds.txt]} {
@@ -264,7 +274,8 @@ foreach line [list \
     "" \
     {*}$rounds \
     "detailed route round $::env(ECO_ROUND): $routed nets routed, [dict size $held] held,\
-      [llength $eco_violations] violations, [llength $new_violations] new ([llength $routed_violations] after detailed route)" \
+      [llength $eco_violations] violations, [llength $new_violations] new ([llength $routed_violations] after detailed route),\
+      [llength $check_violations] in the rule check" \
     "" \
     "Before is the routed block, extracted. Repaired is after repair and legalization, with the" \
     "changed nets estimated from placement. After is the ECO's route, extracted."] {

@@ -61,7 +61,9 @@ export DETAIL_ROUTE_ITERATIONS = 64
 # flow, the route went from 132 violations to 7 by its fourth iteration and then kept 3 to
 # 7 through its sixteenth, each between a new net and a held one, which only the next round
 # can move. A round therefore stops well before the detailed route stage's limit.
-export ECO_ROUTE_ROUNDS = 3
+export ECO_ROUTE_ROUNDS = 4
+# side of the windows in which the rule check after each round of the ECO's route runs, um
+export ECO_CHECK_TILE = 20
 export ECO_ROUTE_ITERATIONS = 16
 
 # final
