@@ -121,3 +121,47 @@ The ECO stages now extract in a session of their own (``flow/extract.tcl``)
 that reads the saved database, writes the SPEF and saves nothing. The ECO
 route saves its block before it extracts it for the slack report.
 
+
+flow11: extraction in its own session
+-------------------------------------
+
+flow11 is flow10's ECO run again on flow8's routed block with the
+extraction in a session of its own (commit 2e242f0), at 4 threads. Repair
+and route gave the same figures as flow10 (table above), and the route
+again took two rounds (343 nets, then the 6 of three new violations).
+``make signoff`` (-j 10, with the release run's stages beside it) passed
+every check but three:
+
+=============================== ====================================
+Check                           flow11
+=============================== ====================================
+routing                         24: corner spacing 5 on M2 and 12 on
+                                M3, end of line 7 on M4
+drc                             2 M3 corner spacing (M3.S.6), at two
+                                of the routing check's places
+slack                           passes; only the stale pending row
+                                for hold fails
+electrical                      passes; only the stale pending row
+                                for slew fails
+lvs                             7 of 7
+=============================== ====================================
+
+Setup slack is +7.8 ps at SS, hold +17.6 ps at SS, +12.7 ps at TT and
++7.5 ps at FF, clock slew 53.0 ps, IR drop 2.60%, power 45.57 mW, and
+the project's own checks pass.
+
+Every violation left is between a net that the ECO routed and a held one.
+The router takes a held net's shapes, which are special wires during the
+route, as fixed, and its own report was clean. The ECO route therefore
+checks the block again after each round (``flow/eco_rules.tcl``): a session
+of its own reads the saved block, where every net is an ordinary routed
+net, and runs the router's rule check in 20 um windows around the wires of
+the nets that the round routed. Both nets of each violation that names one
+of them lose their wires, and the next round routes them with neither
+held, up to four rounds; a violation left after the last round fails the
+stage. On flow11's database this check found the 24 violations in 47
+windows in 9.8 minutes at 4 threads (case ``tests/cases/eco_check``). A
+first version checked one window over each net's bounding box; merged,
+one of them covered most of the die, and the check took 48 GB and was
+ended by the kernel, together with the release run's detailed route that
+was running beside it.
