@@ -1,14 +1,5 @@
-set failures 0
+source [file join [file dirname [info script]] check_items.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
-
-proc result {ok item detail} {
-  if {$ok} {
-    puts "PASS $item $detail"
-  } else {
-    puts "FAIL $item $detail"
-    incr ::failures
-  }
-}
 
 # A DEF is read against the kit's LEFs in a database of its own.
 proc load {path} {

@@ -1,23 +1,6 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-set failures 0
-
-proc result {ok item detail} {
-  if {$ok} {
-    puts "PASS $item $detail"
-  } else {
-    puts "FAIL $item $detail"
-    incr ::failures
-  }
-}
-
-# A section that stops on an error fails as a whole, and the sections after it still run.
-proc section {item script} {
-  if {[catch {uplevel 1 $script} message]} {
-    puts "FAIL $item could not run: $message"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] check_items.tcl]
 
 proc limit {name default} {
   set value [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
