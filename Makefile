@@ -220,7 +220,7 @@ signoff: $(BUILD)/mmcs.gds
 .PHONY: picture
 picture: $(BUILD)/14_final.odb
 	BOXES=$(BUILD)/boxes.txt $(OPENROAD) -no_init -exit -threads 1 <(echo "read_db $(BUILD)/14_final.odb; source scripts/layout_boxes.tcl") > $(BUILD)/logs/picture.log 2>&1
-	klayout -zz -rd boxes=$(BUILD)/boxes.txt -rd picture=doc/layout.png -r scripts/layout_picture.py
+	klayout -zz -rd boxes=$(BUILD)/boxes.txt -rd picture=doc/layout.png -rd here=scripts -r scripts/layout_picture.py
 
 # checks of the project's own, one fragment each
 include $(sort $(wildcard mk/*.mk))
