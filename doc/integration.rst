@@ -5,11 +5,13 @@ The simulator chip carries two ``mmcs`` blocks, one for each converter
 station. Each instance is the same hard block of 192.240 x 120.150 um with its
 own clocks, resets, register port and scan chains. Its south edge abuts the
 station's valve-interface block with no routing channel, and its north edge
-faces the network solver across the spine. The figures below come from run
-``flow8``, the routed database that the hand-off views are built from.
+faces the network solver across the spine. The figures below come from
+release 1.0 (run ``release``, record *Release 1.0*), the signed-off routed
+database that the hand-off views are built from.
 
-The block is not signed off. The misses that are still open are listed
-under Open items at the end of this document.
+Release 1.0 is signed off: ``signoff run`` gave SIGNOFF PASS in both modes.
+The chip-level points that are not yet specified are listed under Open
+items at the end of this document.
 
 Placement on the chip
 ---------------------
@@ -49,8 +51,8 @@ Clock         Frequency  Period, ``func``  Period, ``shift`` Uncertainty
 
 Both clocks enter at the north centre and are asynchronous to each other. The
 block builds its own tree from each pin. Registers on port paths are clocked
-within 5% of the period (50 ps) of the tree's mean arrival, and flow8 gives
-30.8 ps at SS (record *First full pass*, section Sign-off of flow8).
+within 5% of the period (50 ps) of the tree's mean arrival, and release 1.0
+gives 30.8 ps at SS, at ``u_arm/bus_arm[1]``.
 Whether the two instances share their clocks, resets and register host is not
 yet specified.
 
@@ -77,8 +79,11 @@ Port budgets
 
 Every port delay in the constraints counts from the clock pin of the register
 whose arrival is nearest the mean of its clock's tree at all three corners.
-This is not the block's clock pin. On flow8 that register for ``clk`` is
-``u_summer.row_sum_13[18]``, clocked 273 ps after ``clk`` at SS. Every
+This is not the block's clock pin. That register for ``clk`` is
+``u_summer.row_sum_13[18]``, named in the constraints. On flow8 it was
+clocked 273 ps after ``clk`` at SS; release 1.0 keeps flow8's clock tree
+cells, and the arrival at that register was not read again. The mean
+arrival of the ``clk`` tree in release 1.0 is 299 ps at SS. Every
 minimum delay is zero, and every input is driven by a ``BUFx2_ASAP7_75t_L``.
 
 =================== ======================= =========== ========== ========== =======
@@ -134,9 +139,10 @@ only, so every flop inverts the bit that it shifts. A chain inverts its
 pattern when the count of inversions along it, flops and inverters together,
 is odd. ``make scan-shift`` traces each chain from ``scan_out`` back to
 ``scan_in``, prints its length and inversion, and shifts a pattern through it.
-On flow8 it passed on all 17 chains. The inversion of each chain on flow8 is
-not recorded in the repository, so the chip's test program must take it from
-that trace.
+On release 1.0 it passed on all 17 chains, in 659 shift cycles. Chains 0 to
+14 hold 595 flops each, chain 15 holds 581 and chain 16 holds 53, and every
+chain inverts: the bit read at ``scan_out`` is the complement of the bit
+shifted in at ``scan_in``.
 
 Power
 -----
@@ -165,13 +171,14 @@ VSS                18.2 mV, 2.60%    21 mV, 3%         rail beside the
                                                        at lane 2's SRAM
 ================== ================= ================= ===================
 
-The drop was computed by ``signoff run`` on flow8 at the TT workload power of
-45.56 mW (record *Power grid and static IR drop*). The drop in the chip's own
+The drop was computed by ``signoff run`` on release 1.0 at the TT workload
+power of 45.57 mW; flow8 gave the same drop on both rails (record *Power grid
+and static IR drop*). The drop in the chip's own
 grid, bumps and package comes on top of these figures, since the drops of the
 levels add. The split of the 3% limit between the block and the chip is not
 yet specified. If the 3% has to cover both levels together, the chip's part
-is what flow8 leaves, 1.9 points (13.4 mV) on VDD and 0.4 points (2.8 mV) on
-VSS. Bumps placed anywhere other than the positions above are outside the
+is what release 1.0 leaves, 1.9 points (13.4 mV) on VDD and 0.4 points (2.8
+mV) on VSS. Bumps placed anywhere other than the positions above are outside the
 analysis.
 
 SRAM model
@@ -198,42 +205,33 @@ The views, their content and the checks are described in the README, section
 Hand-off views. None of the views is committed.
 
 The models carry no derate and no uncertainty, which the chip applies. They
-have no driving cell on ``clk`` and ``cfg_clk``. The three SPEF files are
-one extraction, since the kit has one set of rules. Under ``mmcs_shift.sdc``
-OpenSTA passes no clock edge through an ``ICGx1`` whose ``SE`` is held at 1,
-so a plain read leaves the registers behind the clock gates without checks.
-Sign-off times them.
+are written without any driving cell, since ``write_timing_model`` counts a
+port's driving cell into its arcs and the chip's own driver comes on top.
+The three SPEF files are one extraction, since the kit has one set of
+rules. Under ``mmcs_shift.sdc`` OpenSTA passes no clock edge through an
+``ICGx1`` whose ``SE`` is held at 1, so a plain read leaves the registers
+behind the clock gates without checks. Sign-off times them.
 
-On flow8 every copy, GDS, abstract, netlist, SPEF and SDC item passed the
-read-back and 3 model items failed the 5 ps check. All 3 are at
-``vi_event[71]``. The SS model reads input setup 6.3 ps better and input hold
-6.3 ps worse than the netlist, and the TT model reads input setup 5.1 ps
-better. The cause is not yet traced.
+On release 1.0 every copy, GDS, abstract, netlist, SPEF, SDC and model item
+passed the read-back. Against the netlist with its SPEF, under the same
+port constraints and a ``BUFx2_ASAP7_75t_L`` on each input, the models
+read input setup 1.1 to 4.5 ps better and input hold 0.8 to 4.6 ps worse,
+output setup 0.2 to 0.7 ps better, and output hold 4.5 to 23.2 ps better
+(the latest clock-to-output arc). Input setup at a model is therefore to be
+taken with 5 ps of margin, and hold at a neighbour's input is to be timed
+flat on the netlist and SPEF.
 
 Open items
 ----------
 
-============================== ================================================
-Item                           State on flow8
-============================== ================================================
-hold                           -20.9 ps at SS, -13.6 ps at TT, -11.4 ps at FF
-                               from ``scan_in[7]`` to the SI pin of
-                               ``g_lane[2].u_lane/vcap[3]``, in both modes
-data slew                      2 pins over 0.32 ns at SS: ``_3183_/A``
-                               (0.3648 ns) and ``g_lane[5].u_lane/_11521_/Y``
-                               (0.3483 ns)
-timing ECO                     the flow has no timing ECO stage after routing
-                               yet, and both misses above wait for it
-timing models                  3 items over 5 ps at ``vi_event[71]``, cause
-                               not traced
-============================== ================================================
+The block meets every limit that ``signoff run`` checks, and
+``signoff/pending`` is empty. What stays open for the chip:
 
-The hold and slew misses stand in ``signoff/pending``. Until the hold miss is
-repaired, ``scan_in[7]`` needs a minimum input delay of at least 20.9 ps at SS
-instead of 0.
-
-The chip-level points that are not yet specified are the position and
-orientation of each instance, the share of the IR-drop limit held by the chip
-grid, the clock skew between the block and its neighbours, whether the two
-instances share clocks, resets and a register host, the layout of the SRAM
-cell, and the inversion of each scan chain.
+* The chip-level points that are not yet specified: the position and
+  orientation of each instance, the share of the IR-drop limit held by the
+  chip grid, the clock skew between the block and its neighbours, whether
+  the two instances share clocks, resets and a register host, and the
+  layout of the SRAM cell.
+* The SRAM figures rest on the kit's typical-only abstract views.
+* The block has 84,298 placed cells against the requirements' figure of
+  about 50,000.

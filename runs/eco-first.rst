@@ -165,3 +165,8 @@ first version checked one window over each net's bounding box; merged,
 one of them covered most of the die, and the check took 48 GB and was
 ended by the kernel, together with the release run's detailed route that
 was running beside it.
+
+In the release run (record *Release 1.0*), on the same repair, the route
+took four rounds: the rule check found 28 violations after the first, 5
+after the second, 1 after the third and none after the fourth, and
+sign-off's routing check found none.

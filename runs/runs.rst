@@ -37,6 +37,9 @@ flow6            global route (8)   -22.7     -25.3     +8.0     0          4,70
 flow7            route, iter. 0 (9) 0.0       0         +8.0     0          4,746      83,970 (2)
 flow8            GDS (11)           +7.9      0         -20.9    0          4,745      84,128 (4)
 flow9            global route (10)  -5.3      -6.1      +7.8     0          4,535      83,872 (2)
+flow10           GDS (12)           +7.8      0         +7.5     0          4,745+168  84,298 (4)
+flow11           GDS (13)           +7.8      0         +7.5     0          4,745+168  84,298 (4)
+release          GDS (14)           +7.9      0         +7.4     0          4,745+168  84,298 (4)
 ================ ================== ========= ========= ======== ========== ========== ===========
 
 (1) After repair, placement parasitics. (2) After repair at placement.
@@ -59,6 +62,14 @@ flow6's grid; the scan re-cut still changed the function. (10) flow8 with
 was stopped at 20%. (11) Slack from sign-off on the routed, extracted
 database: setup at SS in mode func, hold the worst of SS, TT and FF; the
 router left no violation.
+(12) flow8's routed block through the first timing ECO (168 hold and 2
+slew buffers; record eco-first). Its sign-off failed routing, DRC and LVS:
+the ECO had extracted the block in the session that saved it, which drops
+the router's patch wires. (13) The same ECO with extraction in a session of
+its own: 24 routing violations between ECO-routed and held nets remained.
+(14) Release 1.0, SIGNOFF PASS: flow8's stages rebuilt to the byte from a
+clean checkout, and the ECO route with a rule check after each round
+(record release-1.0).
 
 Run ``dry`` is an unrouted copy of the global route of flow3, taken through
 fill, GDS and parts of the sign-off run while flow3 was being routed.
@@ -69,4 +80,6 @@ tree, repair, routing and sign-off, flow3 and flow8), routability (violation
 maps, the SRAM groups, padding and the scan re-cut), ir-grid (the power grid
 and its drop), unit-size (cells by unit against the
 estimate, and the cells that layout adds), rtl-scan-inputs (the ``rtl`` check
-on each stage database, and the scan inputs that change its verdict).
+on each stage database, and the scan inputs that change its verdict),
+eco-first (the timing ECO, flow10 and flow11), release-1.0 (the release
+run, its verdict and its checks).
