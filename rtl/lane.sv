@@ -1,4 +1,6 @@
-module lane (
+module lane #(
+  parameter bit TAGS = 1'b1
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               scan_en,
@@ -31,11 +33,9 @@ module lane (
   localparam logic [12:0] FULL_STEP = 13'd4096;
   localparam int STAGES = 12;
 
-  // valid and tags by stage, index n is the word registered at the end of cycle n
+  // valid and first tag by stage, index n is the word registered at the end of cycle n
   logic [STAGES:1] valid;
   logic [STAGES:1] first_tag;
-  logic [STAGES:1] last_tag;
-  logic [STAGES:1][2:0] arm_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -47,8 +47,6 @@ module lane (
 
   always_ff @(posedge clk) begin
     first_tag <= {first_tag[STAGES-1:1], first};
-    last_tag <= {last_tag[STAGES-1:1], last};
-    arm_tag <= {arm_tag[STAGES-1:1], arm};
   end
 
   // stage clocks
@@ -752,9 +750,26 @@ module lane (
     v_ins <= inserted_11;
   end
 
-  assign ins_valid = valid[12];
-  assign ins_first = first_tag[12];
-  assign ins_last = last_tag[12];
-  assign ins_arm = arm_tag[12];
+  // Only the lane whose tags reach the summer carries them to the end of the chain. The other lanes drive
+  // zero, so that synthesis drops their tag flops although it keeps every lane as a module.
+  if (TAGS) begin : g_tags
+    logic [STAGES:1] last_tag;
+    logic [STAGES:1][2:0] arm_tag;
+
+    always_ff @(posedge clk) begin
+      last_tag <= {last_tag[STAGES-1:1], last};
+      arm_tag <= {arm_tag[STAGES-1:1], arm};
+    end
+
+    assign ins_valid = valid[STAGES];
+    assign ins_first = first_tag[STAGES];
+    assign ins_last = last_tag[STAGES];
+    assign ins_arm = arm_tag[STAGES];
+  end else begin : g_no_tags
+    assign ins_valid = 1'b0;
+    assign ins_first = 1'b0;
+    assign ins_last = 1'b0;
+    assign ins_arm = 3'd0;
+  end
 
 endmodule

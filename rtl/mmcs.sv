@@ -125,8 +125,11 @@ module mmcs #(
   logic [LANES-1:0] lane_order;
   logic [LANES-1:0] lane_vc_sat;
 
+  // the summer takes its tags from lane 0, the other lanes build none
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    lane u_lane (
+    lane #(
+      .TAGS(l == 0)
+    ) u_lane (
       .clk         (clk),
       .rst         (rst),
       .scan_en     (scan_en),
@@ -157,7 +160,7 @@ module mmcs #(
     );
   end
 
-  // every lane carries the same tags, lane 0's are used
+  // every lane has the same valid, lane 0's is used
   assign vi_vcap_valid = vcap_valid[0];
 
   // arm summer

@@ -36,7 +36,7 @@ LANE_FLOPS = [
     ("bank read, write-back, word 0", r"held_7|pair_high_7|forward_7|hit_7|low_hold|low_address|high_read|lone_\w+"
                                       r"|write_data|write_address|write_waiting|even_waiting|word_zero|bank_\w+"),
     ("capacitor voltage out", r"vcap|vc_sat_event"),
-    ("valid and tags", r"valid|first_tag|last_tag|arm_tag|ins_arm"),
+    ("valid and tags", r"valid|first_tag|(g_tags\.)?(last_tag|arm_tag)|ins_arm"),
 ]
 
 ARM_FLOPS = [
