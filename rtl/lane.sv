@@ -386,14 +386,15 @@ module lane #(
   logic bank_enable;
   logic bank_write;
   logic [6:0] bank_address;
-  logic [63:0] write_data;
+  logic [55:0] write_data;
 
+  // bits 31:28 of each half are reserved, written as zero and never read
   state_bank u_bank (
     .clk         (clk),
     .chip_enable (bank_enable),
     .write_enable(bank_write),
     .address     (bank_address),
-    .write_data  (write_data),
+    .write_data  ({4'b0000, write_data[55:28], 4'b0000, write_data[27:0]}),
     .read_data   (read_data)
   );
 
@@ -406,7 +407,7 @@ module lane #(
   logic forward_7;
   logic hit_7;
   logic [23:0] held_7;
-  logic [31:0] pair_high_7;
+  logic [27:0] pair_high_7;
   logic forward_next;
   logic hit_next;
   logic [23:0] held_next;
@@ -421,20 +422,20 @@ module lane #(
     forward_7 <= even_6 & forward_next;
     hit_7 <= hit_next;
     held_7 <= held_next;
-    pair_high_7 <= read_data[63:32];
+    pair_high_7 <= read_data[59:32];
   end
 
   // write-back state, declared ahead of the update that reads it
   logic even_waiting;
-  logic [31:0] low_hold;
+  logic [27:0] low_hold;
   logic [6:0] low_address;
-  logic [31:0] high_read;
+  logic [27:0] high_read;
   logic lone_valid;
   logic [6:0] lone_address;
-  logic [63:0] lone_data;
+  logic [55:0] lone_data;
   logic lone_hit;
   logic lone_forward;
-  logic [55:0] word_zero;
+  logic [51:0] word_zero;
 
   // capacitor update
   logic [23:0] vc;
@@ -446,7 +447,7 @@ module lane #(
   logic at_zero;
   logic [23:0] vc_new;
   logic [23:0] vc_mid;
-  logic [7:0] state;
+  logic [3:0] state;
 
   // every source but a one-word step's own result was chosen and registered in the cycle before
   assign vc = forward_7 ? low_hold[23:0] : held_7;
@@ -461,7 +462,7 @@ module lane #(
   assign at_zero = vc_new_sum[25];
   assign vc_new = at_zero ? 24'd0 : (full_scale ? 24'hffffff : vc_new_sum[23:0]);
   assign vc_mid = vc_mid_sum[25] ? 24'd0 : (vc_mid_sum[24] ? 24'hffffff : vc_mid_sum[23:0]);
-  assign state = {4'b0000, at_zero, full_scale, code_7};
+  assign state = {at_zero, full_scale, code_7};
 
   logic [23:0] vc_new_8;
   logic [23:0] vc_mid_8;
@@ -498,7 +499,7 @@ module lane #(
   always_ff @(posedge clock_pair) begin
     low_hold <= {state, vc_new};
     low_address <= address_7;
-    high_read <= zero_7 ? word_zero[55:24] : pair_high_7;
+    high_read <= zero_7 ? word_zero[51:24] : pair_high_7;
   end
 
   // pair complete, or an even word left alone by a cut step
@@ -613,7 +614,7 @@ module lane #(
 
   always_ff @(posedge clock_write) begin
     if (clear) begin
-      write_data <= 64'd0;
+      write_data <= 56'd0;
     end else if (pair_write) begin
       write_data <= {state, vc_new, low_hold};
     end else begin
@@ -635,7 +636,7 @@ module lane #(
 
   always_ff @(posedge clock_zero) begin
     if (clear) begin
-      word_zero <= 56'd0;
+      word_zero <= 52'd0;
     end else begin
       word_zero <= {state, vc_new, low_hold[23:0]};
     end
