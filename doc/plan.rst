@@ -461,8 +461,7 @@ counted by register name.
        word 0 takes 323 flops, and duty, code and address ride along the chain
        in 189 more. About 1,460 cells of each lane are inverters behind flops,
        which map to ``DFFHQNx1`` with an inverted output only, and fanout
-       buffers. Lanes 1 to 5 also keep 118 cells each for output tags that
-       the top does not read, since the flow keeps every lane whole.
+       buffers.
    * - Summer
      - (with the predictor)
      - 930
@@ -524,6 +523,14 @@ counted by register name.
      - 9,250
      - Lanes +21,348, summer and predictor +7,494, intake, sequencing and
        port -2,163.
+
+The table gives the RTL of release 1.0. For release 1.1 only lane 0 builds
+the output tags that the summer takes, and no register holds the reserved
+bits 31:28 of a bank word (findings S1 and S2 of the design review). Its
+synthesis (run ``rtl``, record *Cells by unit*) has 75,942 cells and 8,874
+flops, which is 389 cells and 376 flops fewer than the same synthesis of the
+release 1.0 RTL. No layout of it has been run, so the figures below are those
+of release 1.0.
 
 Layout adds the cells below. They are counted in the database of run ``flow``
 after timing repair, whose repair report gives the same figures as ``flow4``

@@ -5,6 +5,9 @@ UNIT_FLOW_NETLIST ?= $(BUILD)/01_synth.v
 UNIT_LAYOUT_DB ?= $(BUILD)/11_repair_timing.odb
 UNIT_LAYOUT_RUN ?= $(RUN)
 UNIT_RECORD ?= runs/unit-size.rst
+# an earlier run's synthesis report to compare with, and its name, both optional
+UNIT_PREVIOUS_STAT ?=
+UNIT_PREVIOUS_RUN ?=
 # module names as the slang frontend gives them, one per instance
 UNIT_KEEP := summer$$mmcs.u_summer sequencer$$mmcs.u_seq register_bank$$mmcs.u_regbank \
 	register_port$$mmcs.u_regport reset_sync$$mmcs.u_core_reset reset_sync$$mmcs.u_cfg_reset \
@@ -54,13 +57,16 @@ unit-unloaded:
 		tee -q -o $(UNIT_WORK)/cells_after.txt select -list mmcs/c:*" > /dev/null
 
 # The layout figures are counted in the database of the run named, after timing repair. The
-# run's files are read as they stand, so that no stage of the flow is started from here.
+# run's files are read as they stand, so that no stage of the flow is started from here. A run
+# without layout sets UNIT_LAYOUT_DB empty, and its record then leaves the layout out.
 unit-size: unit-synth unit-unloaded
-	@for file in $(UNIT_FLOW_STAT) $(UNIT_LAYOUT_DB); do test -f $$file || { echo "no file $$file"; exit 1; }; done
-	$(OPENROAD) -no_init -exit -threads 1 <(echo "read_db $(UNIT_LAYOUT_DB); source scripts/unit_layout.tcl") \
-		> $(UNIT_WORK)/layout.txt 2>&1 || { tail -20 $(UNIT_WORK)/layout.txt; exit 1; }
+	@for file in $(UNIT_FLOW_STAT) $(UNIT_LAYOUT_DB) $(UNIT_PREVIOUS_STAT); do test -f $$file || { echo "no file $$file"; exit 1; }; done
+	$(if $(UNIT_LAYOUT_DB),$(OPENROAD) -no_init -exit -threads 1 <(echo "read_db $(UNIT_LAYOUT_DB); source scripts/unit_layout.tcl") \
+		> $(UNIT_WORK)/layout.txt 2>&1 || { tail -20 $(UNIT_WORK)/layout.txt; exit 1; })
 	python3 scripts/unit_size.py --flow $(UNIT_FLOW_STAT) --flow-netlist $(UNIT_FLOW_NETLIST) \
 		--units $(call UNIT_STAT,units) --units-netlist $(UNIT_WORK)/units/results/asap7/$(DESIGN_NICKNAME)/base/1_2_yosys.v \
 		--parts $(call UNIT_STAT,parts) \
 		--before $(UNIT_WORK)/cells_before.txt --after $(UNIT_WORK)/cells_after.txt \
-		--layout $(UNIT_WORK)/layout.txt --layout-run $(UNIT_LAYOUT_RUN) --record $(UNIT_RECORD)
+		$(if $(UNIT_LAYOUT_DB),--layout $(UNIT_WORK)/layout.txt) --layout-run $(UNIT_LAYOUT_RUN) \
+		$(if $(UNIT_PREVIOUS_STAT),--previous $(UNIT_PREVIOUS_STAT) --previous-run $(UNIT_PREVIOUS_RUN)) \
+		--record $(UNIT_RECORD)

@@ -246,8 +246,10 @@ def main():
     parser.add_argument("--parts", required=True, help="stat report of the run that also keeps the multipliers")
     parser.add_argument("--before", required=True, help="cells of the flattened flow netlist")
     parser.add_argument("--after", required=True, help="cells left after removing those that drive nothing")
-    parser.add_argument("--layout", required=True, help="instance classes of the layout database")
-    parser.add_argument("--layout-run", required=True)
+    parser.add_argument("--layout", help="instance classes of the layout database, if the run has one")
+    parser.add_argument("--layout-run", required=True, help="the run named in the record")
+    parser.add_argument("--previous", help="stat report of an earlier run's synthesis, to compare with")
+    parser.add_argument("--previous-run", help="the earlier run named in the record")
     parser.add_argument("--record", required=True)
     arguments = parser.parse_args()
 
@@ -255,7 +257,7 @@ def main():
     units = read_stat(arguments.units)
     parts = read_stat(arguments.parts)
     flow_flops, flow_counts = read_netlist(arguments.flow_netlist)
-    layout = read_layout(arguments.layout)
+    layout = read_layout(arguments.layout) if arguments.layout else None
 
     lane_names = [f"lane$mmcs.g_lane[{lane}].u_lane" for lane in range(LANES)]
     for name in lane_names + ["arm_stage$mmcs.u_arm", "mmcs"]:
@@ -383,17 +385,18 @@ def main():
     dead_table = table(["Instance", "Cells", "Flops", "Registers"], dead_rows) if dead_rows else "None."
 
     # layout additions
-    placed = sum(count for key, count in layout.items()
-                 if key not in ("tapcell", "sram", "synthesized_sequential"))
-    gone = flow_cells - layout["synthesized"]
-    layout_rows = [["synthesized cells", number(flow_cells)],
-                   ["synthesized cells taken out", "-" + number(gone)]]
-    for key, label in LAYOUT:
-        layout_rows.append([label, number(layout.get(key, 0))])
-    layout_rows.append(["cells after repair", number(placed)])
-    layout_rows.append(["cells after repair, without tie cells", number(placed - layout.get("tie", 0))])
-    layout_rows.append(["tap and end cells (not counted)", number(layout["tapcell"])])
-    layout_table = table(["Cells", arguments.layout_run], layout_rows)
+    if layout:
+        placed = sum(count for key, count in layout.items()
+                     if key not in ("tapcell", "sram", "synthesized_sequential"))
+        gone = flow_cells - layout["synthesized"]
+        layout_rows = [["synthesized cells", number(flow_cells)],
+                       ["synthesized cells taken out", "-" + number(gone)]]
+        for key, label in LAYOUT:
+            layout_rows.append([label, number(layout.get(key, 0))])
+        layout_rows.append(["cells after repair", number(placed)])
+        layout_rows.append(["cells after repair, without tie cells", number(placed - layout.get("tie", 0))])
+        layout_rows.append(["tap and end cells (not counted)", number(layout["tapcell"])])
+        layout_table = table(["Cells", arguments.layout_run], layout_rows)
 
     # where the unit run and the flow differ
     same = [lane_names[lane] for lane in range(LANES)] + ["arm_stage$mmcs.u_arm"]
@@ -411,16 +414,55 @@ def main():
                 if count != flat:
                     flop_changes.append(f"{instance}.{register} {count} against {flat}")
     lane_alike = all(flow_flops[name] == flow_flops[lane_names[0]] for name in lane_names)
+    others_alike = all(flow_flops[name] == flow_flops[lane_names[1]] for name in lane_names[1:])
+    lane_only = flow_flops[lane_names[0]] - flow_flops[lane_names[1]]
+    if lane_alike:
+        lane_note = "(every lane has the same registers)"
+    elif others_alike and not flow_flops[lane_names[1]] - flow_flops[lane_names[0]]:
+        lane_note = ("(lanes 1 to 5 lack these flops of lane 0: "
+                     + ", ".join(f"{name} {count}" for name, count in sorted(lane_only.items())) + ")")
+    else:
+        lane_note = "(the lanes differ)"
+
+    # flow cells and flops against an earlier run, by the flow's modules
+    compare_table = None
+    if arguments.previous:
+        if not arguments.previous_run:
+            fail("--previous needs --previous-run")
+        previous = read_stat(arguments.previous)
+        compare_rows = []
+        for name, label in [(name, f"lane {lane}") for lane, name in enumerate(lane_names)] + [
+                ("arm_stage$mmcs.u_arm", "arm stage"), ("mmcs", "top of the flow netlist")]:
+            if name not in previous:
+                fail(f"{arguments.previous}: no module {name}")
+            old = previous[name]
+            new = flow[name]
+            compare_rows.append([label, number(old["cells"]), number(new["cells"]),
+                                 f"{new['cells'] - old['cells']:+,}", number(old["flops"]),
+                                 number(new["flops"]), f"{new['flops'] - old['flops']:+,}"])
+        old_cells = sum(module["cells"] for module in previous.values())
+        old_flops = sum(module["flops"] for module in previous.values())
+        compare_rows.append(["block", number(old_cells), number(flow_cells), f"{flow_cells - old_cells:+,}",
+                             number(old_flops), number(flow_flop_total), f"{flow_flop_total - old_flops:+,}"])
+        run = arguments.layout_run
+        compare_table = table(["Module", f"Cells {arguments.previous_run}", f"Cells {run}", "Change",
+                               f"Flops {arguments.previous_run}", f"Flops {run}", "Change"], compare_rows)
 
     def paragraph(text):
         return textwrap.fill(" ".join(text.split()), width=88)
 
+    run = arguments.layout_run
+    if layout:
+        source = f"the synthesis and the database after timing repair of run ``{run}``."
+    else:
+        source = (f"the synthesis of run ``{run}``. The run has no layout, so the cells that layout adds "
+                  "are not counted.")
     lines = [
         "Cells by unit",
         "=============",
         "",
         paragraph("This record is generated by ``scripts/unit_size.py`` through ``make unit-size``, from "
-                  f"the synthesis and the database after timing repair of run ``{arguments.layout_run}``."),
+                  + source),
         "",
         paragraph("The flow's synthesis keeps each lane and the arm stage as a module and flattens the "
                   "rest into the top (``SYNTH_MINIMUM_KEEP_SIZE``). The unit run repeats that synthesis "
@@ -430,6 +472,16 @@ def main():
                   "rounding adders of lane 0 and of the arm stage. Flops are counted by register name "
                   "in the flow's netlist, so they are the flow's own figures for every unit."),
         "",
+    ]
+    if compare_table:
+        lines += [
+            paragraph(f"The flow's synthesis of run ``{run}`` against that of run "
+                      f"``{arguments.previous_run}``, by the modules that the flow keeps:"),
+            "",
+            compare_table,
+            "",
+        ]
+    lines += [
         paragraph(f"The flow's netlist has {number(flow_cells)} standard cells and {srams} SRAMs, the "
                   f"unit run {number(unit_cells)} standard cells ({unit_cells - flow_cells:+,}). Of the "
                   f"difference, {same_delta:+,} lie in the lanes and the arm stage, which are the same "
@@ -452,9 +504,7 @@ def main():
         "",
         part_table,
         "",
-        paragraph("Flops by register group in the flow's netlist, for lane 0 "
-                  + ("(every lane has the same registers)" if lane_alike else "(the lanes differ)")
-                  + " and the arm stage:"),
+        paragraph(f"Flops by register group in the flow's netlist, for lane 0 {lane_note} and the arm stage:"),
         "",
         flop_table,
         "",
@@ -463,18 +513,28 @@ def main():
         "",
         dead_table,
         "",
-        paragraph("The cells of the database after timing repair of run "
-                  f"``{arguments.layout_run}``, each class by the name that the stage which made it "
-                  "gives its cells. Synthesized cells taken out are the flow netlist's cells that the "
-                  "database no longer holds. Tap and end cells are not counted as cells."),
-        "",
-        layout_table,
-        "",
-        paragraph("Not covered here: cells that global and detailed routing add after repair, and "
-                  "the spread of the mapper's result beyond the two runs compared. The parts run "
-                  "serves for the shares of the parts only."),
-        "",
     ]
+    if layout:
+        lines += [
+            paragraph("The cells of the database after timing repair of run "
+                      f"``{run}``, each class by the name that the stage which made it "
+                      "gives its cells. Synthesized cells taken out are the flow netlist's cells that the "
+                      "database no longer holds. Tap and end cells are not counted as cells."),
+            "",
+            layout_table,
+            "",
+            paragraph("Not covered here: cells that global and detailed routing add after repair, and "
+                      "the spread of the mapper's result beyond the two runs compared. The parts run "
+                      "serves for the shares of the parts only."),
+            "",
+        ]
+    else:
+        lines += [
+            paragraph("Not covered here: cells that layout adds, and the spread of the mapper's result "
+                      "beyond the two runs compared. The parts run serves for the shares of the parts "
+                      "only."),
+            "",
+        ]
     with open(arguments.record, "w") as record:
         record.write("\n".join(lines))
     print(main_table)
