@@ -76,7 +76,7 @@ endef
 
 # synthesis
 $(BUILD)/01_synth.key: FORCE
-	$(call key,$(RTL_FILES) flow/config.mk flow/synth.tcl,echo "threads = $(call stage_threads,01_synth)";)
+	$(call key,$(RTL_FILES) flow/config.mk,echo "threads = $(call stage_threads,01_synth)";)
 
 $(BUILD)/01_synth.v: $(BUILD)/01_synth.key
 	rm -rf $(ORFS_WORK)

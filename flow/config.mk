@@ -21,6 +21,4 @@ export SYNTH_HIERARCHICAL = 1
 # the Booth encoding propagate through the full adders. Lanes and the arm stage stay whole.
 export SYNTH_MINIMUM_KEEP_SIZE = 5000
 export ABC_CLOCK_PERIOD_IN_PS = 1000
-# Flop polarity is chosen before flop mapping, and the stock script does the rest.
-export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL

@@ -15,11 +15,15 @@ place-keep0      global placement --         --         --     --       --    14
 flow, second     detail placement -459.0     -151.4     --     --       --    10,400 + 2,167
 flow, third      detail placement -242.1     -51.2      --     --       --    10,610 + 2,167
 flow, fourth     detail placement -12.3      -0.016     --     --       --    10,612 + 2,167
+base             floorplan        237.7 (4)  0 (4)      --     --       --    11,827 (2)
+pol              floorplan        216.6 (4)  0 (4)      --     --       --    11,595 (2)
 ================ ================ ========== ========== ====== ======== ===== ===============
 
 (1) Synthesized netlist, no wires, no scan flops. (2) Cells and SRAMs from
 the synthesis report. (3) The worst path is from ``test_mode``, held at 0 in
 sign-off's mode ``func``; the worst path between registers had 15.8 ps.
+(4) Floorplan database of release 1.0's synthesis (``base``) and of the same
+with flop polarity chosen in synthesis (``pol``), no wires.
 
 Runs of the first full pass have a propagated clock tree. Their slack is
 from the stage named, mode ``func``, SS for setup and FF for hold, with
@@ -82,4 +86,6 @@ and its drop), unit-size (cells by unit against the
 estimate, and the cells that layout adds), rtl-scan-inputs (the ``rtl`` check
 on each stage database, and the scan inputs that change its verdict),
 eco-first (the timing ECO, flow10 and flow11), release-1.0 (the release
-run, its verdict and its checks).
+run, its verdict and its checks), flop-polarity (inverters on flop outputs,
+and flop polarity chosen in synthesis, which the ``rtl`` check does not
+prove).
