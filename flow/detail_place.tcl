@@ -11,6 +11,11 @@ source $platform/fastroute.tcl
 # last flop of each chain.
 buffer_ports
 estimate_parasitics -placement
+
+# Synthesis buffers are gone since the floorplan, so repair builds the fanout trees. Left
+# free it chose BUFx6f to BUFx16f for them (3,279 buffers in 920 nets), whose input load
+# cost about 1.7% of power at default activity. BUFx4f and below are enough for the slew.
+set_dont_use [get_lib_cells $::env(TREE_DONT_USE)]
 repair_design
 
 # legal placement

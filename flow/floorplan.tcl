@@ -6,6 +6,11 @@ read_verilog $build/01_synth.v
 link_design mmcs
 read_constraints
 
+# synthesis buffers
+# ABC buffers fanout for its own delay model, about 6,200 BUFx2 on this netlist, most of
+# which electrical and timing repair find no use for once cells are placed.
+remove_buffers
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,17 +40,14 @@ foreach inst [$block getInsts] {
     set band_area [expr {$band_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set aspect $::env(CORE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
 
-# The die, not the core, is 1.6:1, so the core height h solves
-# (aspect * (h + 2m) - 2m) * h = core area.
-set core_height [expr {(-($aspect - 1.0) * $margin + sqrt(pow(($aspect - 1.0) * $margin, 2) + $aspect * $core_target)) / $aspect}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
+# The outline was fixed at RTL freeze from the synthesized area of that netlist. It stays
+# as it is when later netlists come out smaller.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
   -site asap7sc7p5t

@@ -61,7 +61,7 @@ proc lane_of {name} {
 }
 
 proc check_settings {config} {
-  foreach {name expected} {CORE_UTILIZATION 54 CORE_ASPECT_RATIO 1.6 SCAN_CHAINS_CORE 16 SCAN_CHAINS_CONFIG 1} {
+  foreach {name expected} {DIE_WIDTH 192.240 DIE_HEIGHT 120.150 SCAN_CHAINS_CORE 16 SCAN_CHAINS_CONFIG 1} {
     set value [expr {[dict exists $config $name] ? [dict get $config $name] : "missing"}]
     result [expr {$value eq $expected}] settings/$name "is $value, target $expected"
   }
@@ -82,9 +82,11 @@ proc check_utilization {block} {
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
   }
   set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-  result [expr {abs($utilization - 54.0) <= 1.0}] floorplan/utilization [format "%.2f%% of the core, target 54%%" $utilization]
+  result [expr {$utilization <= 54.0 + 0.5}] floorplan/utilization [format "%.2f%% of the core, at most the starting 54%%" $utilization]
   set aspect [expr {[$die dx] / double([$die dy])}]
   result [expr {abs($aspect - 1.6) <= 0.005}] floorplan/aspect [format "die %.3f x %.3f um, %.4f:1, target 1.6:1" [um [$die dx]] [um [$die dy]] $aspect]
+  result [expr {[$die dx] == 192240 && [$die dy] == 120150}] floorplan/outline \
+    [format "die %.3f x %.3f um, the outline of RTL freeze is 192.240 x 120.150 um" [um [$die dx]] [um [$die dy]]]
 }
 
 proc check_pins {block} {
