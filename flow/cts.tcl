@@ -22,10 +22,15 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
+# The builder pads every leaf net to the load of the fullest one with dummy cells (709 in
+# release 1.0, up to BUFx12f, all switching at the clock rate). The leaves are driven by
+# BUFx12f and BUFx16f, whose delay hardly moves with the few sinks that the padding stands
+# for, so the tree is built without them.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets \
+  -dont_use_dummy_load
 
 # SRAM clock pins onto the register tree
 # Each pin joins the leaf net, below its old net, whose driver stands nearest the pin.
@@ -94,11 +99,14 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM clock delay
-# The SRAMs hang on leaves of the ungated tree, which reach them 60 to 150 ps before the gated
-# leaves reach the lane flops around them, so that read data needs hold buffers at every flop
-# that takes it. Buffers ahead of each SRAM's clock pin bring its slow-corner arrival to
-# within 15 ps of the mean at the flops that drive or take its pins.
+# SRAM clock lead
+# The SRAMs hang on leaves of the ungated tree, which mostly reach them before the gated
+# leaves reach the lane flops around them. The SRAM holds its inputs 55 ps after its clock
+# (derate included), which took 1,743 hold buffers in release 1.0, where each SRAM was clocked
+# within 15 ps of those flops. Its read data leaves 196 ps after the clock and had 150 ps of
+# hold and 560 ps of setup to spare. Each SRAM's clock pin is therefore moved up the tree
+# while it leads the flops by less than SRAM_CLOCK_LEAD at the fast corner, and delayed by
+# buffers only as far as that lead allows.
 proc neighbour_arrival {inst} {
   set sum 0.0
   set count 0
@@ -110,7 +118,7 @@ proc neighbour_arrival {inst} {
       if {$flop eq $inst || ![[$flop getMaster] isSequential]} continue
       set clock_pin [get_pins -quiet "[$flop getName]/CLK"]
       if {$clock_pin eq ""} continue
-      set sum [expr {$sum + [get_property $clock_pin arrival_max_rise]}]
+      set sum [expr {$sum + [get_property $clock_pin arrival_min_rise]}]
       incr count
     }
   }
@@ -131,12 +139,24 @@ foreach inst [$block getInsts] {
   lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
   set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -2.0 : 2.0}]
   set location [list [expr {$pin_x + round($side * 1000)}] $pin_y]
+  set pin [$inst findITerm clk]
+  set arrival [get_property [get_pins $name/clk] arrival_min_rise]
+  set moves 0
+  while {$target - $arrival < $::env(SRAM_CLOCK_LEAD)} {
+    set driver [net_driver [$pin getNet]]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $pin disconnect
+    $pin connect $parent
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/clk] arrival_min_rise]
+    incr moves
+  }
   set buffers 0
-  while {[set arrival [get_property [get_pins $name/clk] arrival_max_rise]] < $target - 15.0} {
+  while {1} {
     if {$buffers == $::env(SRAM_CLOCK_DELAY_MAX)} {
       error "SRAM $name clock pin still [expr {$target - $arrival}] ps early after $buffers buffers"
     }
-    set pin [$inst findITerm clk]
     set source [$pin getNet]
     set buffer [odb::dbInst_create $block $buffer_master "sram_clock_delay_${index}_$buffers"]
     set delayed [odb::dbNet_create $block "sram_clock_delayed_${index}_$buffers"]
@@ -148,9 +168,19 @@ foreach inst [$block getInsts] {
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
+    set delayed_arrival [get_property [get_pins $name/clk] arrival_min_rise]
+    if {$target - $delayed_arrival < $::env(SRAM_CLOCK_LEAD)} {
+      $pin disconnect
+      $pin connect $source
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $delayed_arrival
     incr buffers
   }
-  puts [format "SRAM %s clock at %.1f ps, flops beside it at %.1f ps, %d buffers" $name $arrival $target $buffers]
+  puts [format "SRAM %s clock at %.1f ps, flops beside it at %.1f ps, %d levels up, %d buffers" $name $arrival $target $moves $buffers]
 }
 detailed_placement
 check_placement -verbose
