@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_crit_vt_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/12_congestion_repair.rpt
 

@@ -1,8 +1,10 @@
 # floorplan
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 1.6
+# The outline of RTL freeze: 1.6:1, its core at 54% of release 1.0's synthesized area. The
+# north band keeps release 1.0's height, so that a smaller netlist leaves the floorplan as it is.
+export DIE_WIDTH = 192.240
+export DIE_HEIGHT = 120.150
 export CORE_MARGIN = 1.62
-export NORTH_BAND = 15
+export NORTH_BAND = 21.33
 export BAND_DENSITY = 0.5
 export SRAM_HEIGHT_FRACTION = 0.42
 export SRAM_PIN_CLEARANCE = 3.0
@@ -14,6 +16,8 @@ export PLACE_DENSITY = 0.66
 # flow left 8,463 M2 end-of-line keep-out violations between abutting pins, and the count per
 # 10 um bin rose from 95 at 50 to 60% cell density to over 400 above 80%.
 export PLACE_PADDING = 1
+# buffers that electrical repair of the placed netlist leaves alone
+export TREE_DONT_USE = BUFx5* BUFx6f* BUFx8* BUFx10* BUFx12* BUFx16f* BUFx24*
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL
 
 # broadcast cloning
@@ -34,6 +38,8 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_DELAY_MAX = 10
+# lead of each SRAM's clock over the flops beside it at the fast corner, ps
+export SRAM_CLOCK_LEAD = 55
 
 # timing repair
 # Repair may use SLVT, which placement and the tree do not. Margins are in ps. A hold margin
@@ -43,6 +49,8 @@ export REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASA
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 8
 export SLVT_SHARE_MAX = 30
+# delay cells that hold repair may use
+export HOLD_BUFFERS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # routing
 export MIN_ROUTING_LAYER = M2

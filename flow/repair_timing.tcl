@@ -17,7 +17,9 @@ set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PA
 # one leaf took any. The chains are therefore cut again, now that the leaves exist: the
 # clk flops are grouped by leaf net, the leaves taken column by column in order of their
 # centre's x and cut into the same number of chains, and each chain visits its leaves
-# from south to north, every leaf's flops in a row. The cfg_clk chain keeps its flops.
+# from the latest clock arrival to the earliest, every leaf's flops in a row. A link then
+# never captures later than it launches. Visited from south to north instead, as in release
+# 1.0, 917 hold buffers remained on links between leaves. The cfg_clk chain keeps its flops.
 set block [ord::get_db_block]
 
 proc net_driver {net} {
@@ -102,7 +104,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend link_buffers {*}$buffers
 }
 
-# leaves of the core chains
+# leaves of the core chains, with their clock arrival at the fast corner
+estimate_parasitics -placement
 set leaves [dict create]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS_CORE)} {incr chain} {
   foreach inst [lindex $traced $chain 0] {
@@ -112,13 +115,11 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS_CORE)} {incr chain} {
 set keyed {}
 dict for {leaf flops} $leaves {
   set sx 0
-  set sy 0
   foreach inst $flops {
-    lassign [inst_center $inst] x y
-    incr sx $x
-    incr sy $y
+    incr sx [lindex [inst_center $inst] 0]
   }
-  lappend keyed [list [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}] $flops]
+  set arrival [get_property [get_pins [get_full_name [get_cells [[lindex $flops 0] getName]]]/CLK] arrival_min_rise]
+  lappend keyed [list [expr {$sx / [llength $flops]}] $arrival $flops]
 }
 set by_x [lsort -integer -index 0 $keyed]
 set total 0
@@ -133,12 +134,12 @@ set members {}
 set current {}
 set filled 0
 foreach item $by_x {
-  lassign $item x y flops
+  lassign $item x arrival flops
   set flops [lmap pair [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [inst_center $inst] 1]}]] {lindex $pair 0}]
   while {$filled + [llength $flops] > $length} {
     set room [expr {$length - $filled}]
     if {$room > 0} {
-      lappend current [list $y [lrange $flops 0 $room-1]]
+      lappend current [list $arrival [lrange $flops 0 $room-1]]
     }
     lappend members $current
     set current {}
@@ -146,7 +147,7 @@ foreach item $by_x {
     set flops [lrange $flops $room end]
   }
   if {[llength $flops]} {
-    lappend current [list $y $flops]
+    lappend current [list $arrival $flops]
     incr filled [llength $flops]
   }
 }
@@ -187,7 +188,7 @@ proc synchronizer_first_stage {inst} {
 
 set orders {}
 foreach groups $members {
-  set groups [lsort -integer -index 0 $groups]
+  set groups [lsort -real -decreasing -index 0 $groups]
   set from [inst_center [lindex $groups 0 1 0]]
   set order {}
   foreach group $groups {
@@ -208,7 +209,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  if {abs([lindex [inst_center [lindex $flops end]] 1] - $pin_y) < abs([lindex [inst_center [lindex $flops 0]] 1] - $pin_y)} {
+  if {$chain == $chain_count - 1 && abs([lindex [inst_center [lindex $flops end]] 1] - $pin_y) < abs([lindex [inst_center [lindex $flops 0]] 1] - $pin_y)} {
     set flops [lreverse $flops]
   }
   if {[synchronizer_first_stage [lindex $flops end]]} {
@@ -283,7 +284,7 @@ estimate_parasitics -placement
 # Scan enable and test mode stay free, so that shift paths get hold repair too.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+repair_hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 
 # SLVT recovery
 # Repair swaps cells to SLVT wherever it helps. Cells whose worst slack is largest go back
@@ -334,7 +335,7 @@ if {[llength $slvt] > $allowed} {
   }
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0 -skip_vt_swap -skip_crit_vt_swap
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_vt_swap -skip_crit_vt_swap
+  repair_hold -hold_margin $::env(HOLD_MARGIN) -skip_vt_swap -skip_crit_vt_swap
   lassign [slvt_cells] slvt total
   puts "SLVT after recovery: [llength $slvt] of $total cells"
 }

@@ -152,3 +152,14 @@ proc timing_report {report} {
   report_worst_slack -min -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+# hold repair with the delay cells
+# The platform bars every cell of fractional drive, the HB delay cells among them. Hold repair
+# alone may use those: one HB4xp67 gives about 30 ps at FF where a BUFx2 gives 11, at 1.4
+# times the area, so far fewer cells fix the same miss.
+proc repair_hold {args} {
+  set cells [get_lib_cells $::env(HOLD_BUFFERS)]
+  unset_dont_use $cells
+  repair_timing -hold {*}$args
+  set_dont_use $cells
+}
