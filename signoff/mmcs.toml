@@ -31,6 +31,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement"
 
+# goals of release 1.1, the same block with less area and power; release 1.0 (run release)
+# gave 45.57 mW and 84,298 placed cells
+[[goal]]
+figure = "power_mw"
+max = 43.3
+
+[[goal]]
+figure = "placed_cells"
+max = 80000
+
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
