@@ -63,7 +63,7 @@ proc lane_of {name} {
 proc check_settings {config} {
   foreach {name expected} {DIE_WIDTH 192.240 DIE_HEIGHT 120.150 SCAN_CHAINS_CORE 16 SCAN_CHAINS_CONFIG 1} {
     set value [expr {[dict exists $config $name] ? [dict get $config $name] : "missing"}]
-    result [expr {$value eq $expected}] settings/$name "is $value, target $expected"
+    result [expr {[string is double -strict $value] && $value == $expected}] settings/$name "is $value, target $expected"
   }
   set value [expr {[dict exists $config SCAN_CHAIN_LIMIT] ? [dict get $config SCAN_CHAIN_LIMIT] : "missing"}]
   result [expr {[string is integer -strict $value] && $value <= 700}] settings/SCAN_CHAIN_LIMIT "is $value, at most 700"
