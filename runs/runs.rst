@@ -2,74 +2,84 @@ Runs
 ====
 
 Every run is of the full-size block (``LANES = 6``) at a 1.0 ns ``clk``.
-Slack is setup at the SS corner in mode ``func`` with 30 ps uncertainty and
-5% derates, from placement parasitics and ideal clocks. A dash means the run
-did not reach the stage that gives the figure.
+Slack is that of mode ``func``, setup (WNS and TNS) at the SS corner and
+hold at FF, with 30 ps setup uncertainty and 5% derates. It is taken from
+the flow's own report at the stage reached, on that stage's placement or
+global-route parasitics, unless a note names another source. The runs up
+to flow, fourth have ideal clocks, and the later ones a propagated clock
+tree.
 
-================ ================ ========== ========== ====== ======== ===== ===============
-Run              Stage reached    WNS ps     TNS ns     Hold   Overflow DRC   Area um2
-================ ================ ========== ========== ====== ======== ===== ===============
-synth-keep0      synthesis        148 (1)    0 (1)      --     --       --    14,534 (2)
-synth-keep5000   synthesis        -40 (1,3)  -0.59 (1)  --     --       --    11,552 (2)
-place-keep0      global placement --         --         --     --       --    14,637 (2)
-flow, second     detail placement -459.0     -151.4     --     --       --    10,400 + 2,167
-flow, third      detail placement -242.1     -51.2      --     --       --    10,610 + 2,167
-flow, fourth     detail placement -12.3      -0.016     --     --       --    10,612 + 2,167
-================ ================ ========== ========== ====== ======== ===== ===============
+DRC gives the violations of the sign-off's routing check and the markers of
+its drc check (routing / drc) where the routed run was signed off, and
+otherwise the router's violations after the iteration that the note names.
+Area is the standard-cell area plus that of the six SRAMs, in um2. Hold
+buffers are those of the repair stage's own report unless a note says
+otherwise. A dash means that the run gives no figure, mostly because it did
+not reach the stage that gives it.
 
-(1) Synthesized netlist, no wires, no scan flops. (2) Cells and SRAMs from
-the synthesis report. (3) The worst path is from ``test_mode``, held at 0 in
-sign-off's mode ``func``; the worst path between registers had 15.8 ps.
+================ =================== ========= ========= ======== ======== ==================== =================== ========== ==========
+Run              Stage reached       WNS ps    TNS ps    Hold ps  Overflow DRC                  Area um2            Hold buf.  Cells
+================ =================== ========= ========= ======== ======== ==================== =================== ========== ==========
+synth-keep0      synthesis           148 (1)   0 (1)     --       --       --                   14,534 (2)          --         97,330 (2)
+synth-keep5000   synthesis           -40 (1,3) -590 (1)  --       --       --                   11,552 (2)          --         74,240 (2)
+place-keep0      global placement    --        --        --       --       --                   14,637 (2)          --         --
+flow, second     detail placement    -459.0    -151,400  --       --       --                   10,400 + 2,167 (4)  --         73,424 (4)
+flow, third      detail placement    -242.1    -51,172   --       --       --                   10,610 + 2,167 (4)  --         77,249 (4)
+flow, fourth     detail placement    -12.3     -15.5     --       --       --                   10,612 + 2,167 (4)  --         77,252 (4)
+flow, fifth      global route (5)    +5.1 (6)  0 (6)     -9.3 (6) stopped  --                   --                  14,894 (7) 94,184
+flow2            global route        -11.4     -23.7     +7.6     0        --                   --                  7,633      86,847 (8)
+flow3            GDS (9)             -13.7     -18.2     +6.3     0        4,313 / 250 (10)     11,946 + 2,167 (10) 8,971      88,201 (8)
+flow4            global route (11)   0.0       0         +8.0     0        30,222 (12)          --                  4,701      83,934 (8)
+flow5            route, iter. 0 (13) 0.0       0         +8.0     0        30,222 (12)          --                  4,701      83,934 (8)
+flow6            global route (14)   -22.7     -25.3     +8.0     0        --                   --                  4,701      83,978 (8)
+flow7            route, iter. 0 (15) 0.0       0         +8.0     0        20,504 (12)          --                  4,746      83,970 (8)
+flow8            GDS (16)            +7.9      0         -20.9    0        0 / 0 (10)           11,576 + 2,167 (10) 4,745      84,128 (7)
+flow9            global route (17)   -5.3      -6.1      +7.8     0        --                   --                  4,535      83,872 (8)
+flow10           GDS (18)            +7.8      0         +7.5     0        28,950 / 19,468 (18) --                  4,745+168  84,298 (7)
+flow11           GDS (19)            +7.8      0         +7.5     0        24 / 2 (10)          --                  4,745+168  84,298 (7)
+release          GDS (20)            +7.9      0         +7.4     0        0 / 0 (10)           11,589 + 2,167 (10) 4,745+168  84,298 (7)
+================ =================== ========= ========= ======== ======== ==================== =================== ========== ==========
 
-Runs of the first full pass have a propagated clock tree. Their slack is
-from the stage named, mode ``func``, SS for setup and FF for hold, with
-placement or global-route parasitics as the stage gives.
-
-================ ================== ========= ========= ======== ========== ========== ===========
-Run              Stage reached      WNS ps    TNS ps    Hold ps  Overflow   Hold buf.  Cells
-================ ================== ========= ========= ======== ========== ========== ===========
-flow, fifth      global route (3)   +5.1 (1)  0 (1)     -9.3 (1) stopped    14,894 (4) 94,184
-flow2            global route       -11.4     -23.7     +7.6     0          7,633      86,847 (2)
-flow3            GDS (5)            -13.7     -18.2     +6.3     0          8,971      88,201 (2)
-flow4            global route (6)   0.0       0         +8.0     0          4,701      83,934 (2)
-flow5            route, iter. 0 (7) 0.0       0         +8.0     0          4,701      83,934 (2)
-flow6            global route (8)   -22.7     -25.3     +8.0     0          4,701      83,978 (2)
-flow7            route, iter. 0 (9) 0.0       0         +8.0     0          4,746      83,970 (2)
-flow8            GDS (11)           +7.9      0         -20.9    0          4,745      84,128 (4)
-flow9            global route (10)  -5.3      -6.1      +7.8     0          4,535      83,872 (2)
-flow10           GDS (12)           +7.8      0         +7.5     0          4,745+168  84,298 (4)
-flow11           GDS (13)           +7.8      0         +7.5     0          4,745+168  84,298 (4)
-release          GDS (14)           +7.9      0         +7.4     0          4,745+168  84,298 (4)
-================ ================== ========= ========= ======== ========== ========== ===========
-
-(1) After repair, placement parasitics. (2) After repair at placement.
-(3) Stopped in global routing's overflow iterations. (4) Counted in the
-database. The others are the repair stage's own report; repair on
-global-route parasitics added 958 (flow2), 730 (flow3) and 197 (flow4).
-(5) Slack from the global route. A detailed route with all 64 iterations
+(1) Synthesized netlist, no wires, no scan flops. (2) From the synthesis
+report. The areas include the six SRAMs, which that report gives as 2,064
+um2. (3) The worst path is from ``test_mode``, held at 0 in sign-off's mode
+``func``; the worst path between registers had 15.8 ps. (4) At detailed
+placement, before any timing repair. The cell area is the stage's report,
+and 2,167 um2 is the six SRAMs as placed, the same macros in every later
+run.
+(5) Stopped in global routing's overflow iterations. (6) After repair,
+placement parasitics. (7) Counted in the database. (8) After repair at
+placement. Repair on global-route parasitics added 958 hold buffers (flow2),
+730 (flow3) and 197 (flow4).
+(9) Slack from the global route. A detailed route with all 64 iterations
 allowed was stopped with 1,309 violations after iteration 8; the route that
 reached GDS stopped after iteration 3 with 4,390. On that GDS, sign-off's
-extracted timing gives setup -35.3 ps and hold -16.3 ps at SS. (6) Scan
-chains cut again by clock leaf after the tree, and more of M2 and M3 held
-back in global routing; its detailed route was running when this table was
-written.
-(7) flow4 rebuilt on a new machine, to the cell; the router's first
+extracted timing gives setup -35.3 ps and hold -16.3 ps at SS. (10) From
+the run's sign-off: the violations of the routing check, the markers of the
+drc check in the 52 of the die's 260 windows that its deck drew (rules that
+stock blocks break too are not counted), and the standard-cell area of the
+placement check, without fill, decap and taps.
+(11) Scan chains cut again by clock leaf after the tree, and more of M2 and
+M3 held back in global routing. Its detailed route was running when this
+table was written. (12) After the router's first iteration (iteration 0).
+(13) flow4 rebuilt on a new machine, to the cell; the router's first
 iteration only, for the violation map. Its scan re-cut changed the function
-(record routability). (8) The power grid of the record ir-grid alone. (9)
+(record routability). (14) The power grid of the record ir-grid alone. (15)
 SRAMs in their lane groups and one site of padding at legalization, on
-flow6's grid; the scan re-cut still changed the function. (10) flow8 with
-``AO221x1`` barred from synthesis and repair; its first routing iteration
-was stopped at 20%. (11) Slack from sign-off on the routed, extracted
-database: setup at SS in mode func, hold the worst of SS, TT and FF; the
-router left no violation.
-(12) flow8's routed block through the first timing ECO (168 hold and 2
+flow6's grid; the scan re-cut still changed the function. (16) Slack from
+sign-off on the routed, extracted database, as in every later run: setup at
+SS in mode func, hold the worst of SS, TT and FF. The router left no
+violation. (17) flow8 with ``AO221x1`` barred from synthesis and repair; its
+first routing iteration was stopped at 20%.
+(18) flow8's routed block through the first timing ECO (168 hold and 2
 slew buffers; record eco-first). Its sign-off failed routing, DRC and LVS:
 the ECO had extracted the block in the session that saved it, which drops
-the router's patch wires. (13) The same ECO with extraction in a session of
-its own: 24 routing violations between ECO-routed and held nets remained.
-(14) Release 1.0, SIGNOFF PASS: flow8's stages rebuilt to the byte from a
-clean checkout, and the ECO route with a rule check after each round
-(record release-1.0).
+the router's patch wires. The DRC figures are the sums of the sign-off's
+counts by rule in that record. (19) The same ECO with extraction in a
+session of its own. The violations left lie between ECO-routed and held
+nets. (20) Release 1.0 (commit 01e9a1c, tag ``v1.0``), SIGNOFF PASS:
+flow8's stages rebuilt to the byte from a clean checkout, and the ECO route
+with a rule check after each round (record release-1.0).
 
 Run ``dry`` is an unrouted copy of the global route of flow3, taken through
 fill, GDS and parts of the sign-off run while flow3 was being routed.
