@@ -6,7 +6,8 @@ station. Each instance is the same hard block of 192.240 x 120.150 um with its
 own clocks, resets, register port and scan chains. Its south edge abuts the
 station's valve-interface block with no routing channel, and its north edge
 faces the network solver across the spine. The figures below come from
-release 1.0 (run ``release``, record *Release 1.0*), the signed-off routed
+release 1.0 (commit 01e9a1c, tag ``v1.0``, run ``release``, record
+*Release 1.0*), the signed-off routed
 database that the hand-off views are built from.
 
 Release 1.0 is signed off: ``signoff run`` gave SIGNOFF PASS in both modes.

@@ -620,7 +620,7 @@ carry no signals, so they are spaced at the deck's 1 um rule for long edges,
 and M7 gives up about 10% of its tracks. The chip's bumps stand 50 um apart
 for each rail, VSS offset by half a pitch, and each 16 um bump covers three M9
 straps of its net. The static drop must stay within 3% of the 0.7 V supply
-on the workload's power. Run flow8 and release 1.0 both give 1.09% on VDD
+on the workload's power. Run flow8 and release 1.0 (commit 01e9a1c, tag ``v1.0``) both give 1.09% on VDD
 and 2.60% on VSS, so VDD holds 1.9 points of margin and VSS 0.4 points. Its worst point is a rail segment beside the
 clock root buffers at the top edge of lane 2's SRAM, 16 mV above the cells
 within 3 um of it (record ir-grid).

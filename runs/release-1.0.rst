@@ -2,8 +2,8 @@ Release 1.0
 ===========
 
 Release 1.0 of ``mmcs`` is the routed block of run ``release``, signed off
-by ``signoff run`` in both modes with the verdict SIGNOFF PASS. Git tag
-``v1.0`` marks the commit that holds this record.
+by ``signoff run`` in both modes with the verdict SIGNOFF PASS. Commit
+01e9a1c (tag ``v1.0``) holds this record.
 
 How the run was made
 --------------------
