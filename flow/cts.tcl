@@ -103,10 +103,12 @@ estimate_parasitics -placement
 # The SRAMs hang on leaves of the ungated tree, which mostly reach them before the gated
 # leaves reach the lane flops around them. The SRAM holds its inputs 55 ps after its clock
 # (derate included), which took 1,743 hold buffers in release 1.0, where each SRAM was clocked
-# within 15 ps of those flops. Its read data leaves 196 ps after the clock and had 150 ps of
-# hold and 560 ps of setup to spare. Each SRAM's clock pin is therefore moved up the tree
-# while it leads the flops by less than SRAM_CLOCK_LEAD at the fast corner, and delayed by
-# buffers only as far as that lead allows.
+# within 15 ps of those flops. Its read data leaves 218 ps after the clock and had 150 ps of
+# hold and 560 ps of setup to spare. One buffer beside each SRAM's clock pin keeps the edge
+# sharp, since the nearest leaf's driver can stand 50 um away (up to 110 ps at TT on placement
+# parasitics without it, against the clock limit of 60 ps). More buffers follow only while
+# the SRAM still leads the flops by SRAM_CLOCK_LEAD at the fast corner. Moving a pin up the
+# tree for more lead put three SRAMs on one 65 um net of the top level, and was dropped.
 proc neighbour_arrival {inst} {
   set sum 0.0
   set count 0
@@ -141,17 +143,6 @@ foreach inst [$block getInsts] {
   set location [list [expr {$pin_x + round($side * 1000)}] $pin_y]
   set pin [$inst findITerm clk]
   set arrival [get_property [get_pins $name/clk] arrival_min_rise]
-  set moves 0
-  while {$target - $arrival < $::env(SRAM_CLOCK_LEAD)} {
-    set driver [net_driver [$pin getNet]]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
-    set parent [[[$driver getInst] findITerm A] getNet]
-    $pin disconnect
-    $pin connect $parent
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins $name/clk] arrival_min_rise]
-    incr moves
-  }
   set buffers 0
   while {1} {
     if {$buffers == $::env(SRAM_CLOCK_DELAY_MAX)} {
@@ -169,7 +160,7 @@ foreach inst [$block getInsts] {
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
     set delayed_arrival [get_property [get_pins $name/clk] arrival_min_rise]
-    if {$target - $delayed_arrival < $::env(SRAM_CLOCK_LEAD)} {
+    if {$buffers > 0 && $target - $delayed_arrival < $::env(SRAM_CLOCK_LEAD)} {
       $pin disconnect
       $pin connect $source
       odb::dbInst_destroy $buffer
@@ -180,8 +171,42 @@ foreach inst [$block getInsts] {
     set arrival $delayed_arrival
     incr buffers
   }
-  puts [format "SRAM %s clock at %.1f ps, flops beside it at %.1f ps, %d levels up, %d buffers" $name $arrival $target $moves $buffers]
+  puts [format "SRAM %s clock at %.1f ps, flops beside it at %.1f ps, %d buffers" $name $arrival $target $buffers]
 }
+
+# slow clock pins
+# The builder hangs a few registers straight on nets of its upper levels, which span up to
+# 98 um (108 ps at TT on placement parasitics at lane 0's order_event in the first run of
+# release 1.1, against the clock limit of 60 ps). Each clock pin that sees more than
+# CLOCK_PIN_SLEW at the slow corner gets a buffer of its own beside it.
+set pin_buffer [[ord::get_db] findMaster $::env(CLOCK_PIN_BUFFER)]
+set slow_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max_rise] > $::env(CLOCK_PIN_SLEW)} {
+    lappend slow_pins $pin
+  }
+}
+set index 0
+foreach pin $slow_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set source [$iterm getNet]
+  if {$source eq "NULL" || [$source getSigType] ne "CLOCK"} continue
+  set slew [get_property $pin slew_max_rise]
+  set buffer [odb::dbInst_create $block $pin_buffer "clock_pin_buffer_$index"]
+  set buffered [odb::dbNet_create $block "clock_pin_buffered_$index"]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $buffered
+  $iterm disconnect
+  $iterm connect $buffered
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock pin %s: %.1f ps at the slow corner, buffered" [get_full_name $pin] $slew]
+  incr index
+}
+estimate_parasitics -placement
+puts "clock pins buffered for slew: $index"
 detailed_placement
 check_placement -verbose
 

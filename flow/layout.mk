@@ -40,6 +40,10 @@ export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_DELAY_MAX = 10
 # lead of each SRAM's clock over the flops beside it at the fast corner, ps
 export SRAM_CLOCK_LEAD = 55
+# A clock pin slower than this at the slow corner on placement parasitics gets a buffer of its
+# own, ps. Release 1.0's worst pin read 83.7 ps there and 53.0 ps at TT in sign-off.
+export CLOCK_PIN_SLEW = 75
+export CLOCK_PIN_BUFFER = BUFx4_ASAP7_75t_L
 
 # timing repair
 # Repair may use SLVT, which placement and the tree do not. Margins are in ps. A hold margin
