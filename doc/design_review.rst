@@ -239,3 +239,61 @@ run ``rtl`` has both fixes.
        testbench checks every arm close at exactly that latency, so the
        register stays.
      - ``make unit-size``, ``make gate-latency``
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (commit 01e9a1c) was reviewed after sign-off from its records and
+by rebuilding it from a clean checkout. The findings and what release 1.1
+does about them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The README and the release record named a tag ``v1.0`` that a clone
+       of the repository does not carry.
+     - minor
+     - Each release is named by its commit hash as well as by any tag.
+     - README, records release-1.0 and release-1.1
+   * - V2
+     - ``runs/runs.rst`` kept two tables, and the one of the layout runs had
+       no DRC count and no area.
+     - minor
+     - One table with stage reached, WNS, TNS, hold, overflow, DRC count,
+       area, hold buffers and cells, a dash where a run gives no figure.
+     - ``runs/runs.rst``
+   * - V3
+     - The release run of 1.0 was pieced together from three commits, so no
+       single clean-checkout ``make signoff`` produced the release.
+     - major
+     - Release 1.1 is one uninterrupted ``make signoff`` from a clean clone
+       of the released commit, followed by ``make handoff handoff-check`` on
+       its result, with the run time of each stage in the record.
+     - Record release-1.1
+   * - V4
+     - The ECO route needed all four of its rounds (rule check 28, 5, 1, 0),
+       so a route needing one more would fail the stage.
+     - major
+     - The cause and the change to the ECO route are in record eco-rules.
+     - Record eco-rules, record release-1.1
+   * - V5
+     - A new user's ``make signoff`` of 5a1c64d took 5 h 45 min on another
+       machine, far beyond the detailed route's 64.7 minutes in the record.
+     - minor
+     - The release record states the run time of each stage on this machine.
+     - Record release-1.1
+   * - V6
+     - The worst data slew at SS was 319.4 ps at ``u_arm/_13919_/B`` against
+       the limit of 320 ps, since the ECO's electrical repair stopped at the
+       limit.
+     - minor
+     - The ECO's electrical repair holds 5% under the limit
+       (``ECO_SLEW_MARGIN``).
+     - ``signoff electrical``, record release-1.1

@@ -406,9 +406,11 @@ The block is one flat level. Sign-off's timing of ``mmcs`` is therefore its
 flat timing, with nothing hardened inside it.
 
 The outline is a rectangle of 1.6:1 with its long edges north and south,
-sized so that the synthesized standard cells and the six SRAMs fill 54% of the
-core. The core sits 1.62 um inside the die on every side. The first
-full-size synthesis gives the figures below (run ``flow``, floorplan log).
+sized so that the synthesized standard cells and the six SRAMs of the first
+full-size synthesis fill 54% of the core. The core sits 1.62 um inside the die
+on every side. That synthesis gives the figures below (run ``flow``, floorplan
+log). The floorplan takes the die from the settings since RTL freeze, so a
+smaller netlist leaves the outline as it is.
 
 ======================= ==========================
 Quantity                Value
@@ -589,8 +591,8 @@ another lane. A region holds each lane's cells in its column. Events enter at
 the south, the chain runs north, and ``v_ins`` leaves each column at its north
 end into a band along the north edge. The band holds the summer, the arm
 stage, the register port and its synchronizers, and the network-link
-registers under their pins. It is sized for its cells at the band density and
-is 21.3 um high at this size. The sequencer stands at the centre of the south
+registers under their pins. It was sized for its cells at the band density of
+release 1.0's netlist and stays 21.33 um high. The sequencer stands at the centre of the south
 edge beside the valid and step pins.
 
 The six SRAMs stand in one row at one height, at mid-height of the columns
@@ -650,6 +652,16 @@ column by column, each under 700 flops (at most 595 on ``clk`` and 53 on ``cfg_c
 at this size). Scan shift runs at 100 MHz. Once the clock tree is built, the
 ``clk`` chains are cut again by clock leaf: the flops of each leaf net are
 stitched in a row, the leaves taken column by column in order of their
-centre, so that a link joins two flops of one leaf wherever it can. A link
-between two leaves sees their skew, and at 8 ps of hold margin about half
-of such links took hold buffers on SI, up to eight each.
+centre, so that a link joins two flops of one leaf wherever it can. Each
+chain visits its leaves from the latest clock arrival at the fast corner to
+the earliest, so that a link between two leaves never captures later than it
+launches.
+
+The tree is built without dummy loads, since its leaves are driven by
+``BUFx12f`` and ``BUFx16f`` and padding them to equal load moved no gate's
+arrival by a picosecond (record clock-hold). Each SRAM is clocked at least
+55 ps ahead of the flops beside it at the fast corner. The macro holds its
+inputs for 55 ps with derate, while its read data leaves 218 ps after the
+clock, so the lead replaces the hold buffers that its inputs would otherwise
+need. Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which
+the platform bars elsewhere.
