@@ -108,7 +108,9 @@ def read_instances(folder):
 def group_of(name, cell, macros):
     if cell in macros or SRAM_CELLS.match(cell):
         return "SRAM"
-    if CLOCK_CELLS.match(cell) or CLOCK_NAMES.match(name.rsplit("/", 1)[-1]):
+    # The tree's buffers are named after the net that they drive, which can hold a '/', so
+    # the whole name is tried as well as its last part.
+    if CLOCK_CELLS.match(cell) or CLOCK_NAMES.match(name) or CLOCK_NAMES.match(name.rsplit("/", 1)[-1]):
         return "clock tree"
     if REGISTER_CELLS.match(cell):
         return "registers"
