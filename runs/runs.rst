@@ -92,4 +92,5 @@ and its drop), unit-size (cells by unit against the
 estimate, and the cells that layout adds), rtl-scan-inputs (the ``rtl`` check
 on each stage database, and the scan inputs that change its verdict),
 eco-first (the timing ECO, flow10 and flow11), release-1.0 (the release
-run, its verdict and its checks).
+run, its verdict and its checks), power-split (the workload power of a
+rebuild of release 1.0 by group and by unit).
