@@ -117,4 +117,6 @@ on each stage database, and the scan inputs that change its verdict),
 eco-first (the timing ECO, flow10 and flow11), release-1.0 (the release
 run, its verdict and its checks), flop-polarity (inverters on flop outputs,
 and flop polarity chosen in synthesis, which the ``rtl`` check does not
-prove).
+prove), power-split (the workload power of a rebuild of release 1.0 by group
+and by unit), clock-hold (hold buffers by cause, dummy loads, synthesis
+buffers, trials t1 to t5), release-1.1 (the release run of 1.1).
