@@ -117,7 +117,7 @@ $(BUILD)/13_eco.key: $(BUILD)/13_eco_repair.odb FORCE
 
 $(BUILD)/13_eco.odb: $(BUILD)/13_eco.key
 	@mkdir -p $(BUILD)/logs
-	@rm -f $(BUILD)/13_eco_retry.odb $(BUILD)/reports/13_eco_rounds.txt
+	@rm -f $(BUILD)/13_eco_retry.odb $(BUILD)/reports/13_eco_rounds.txt $(BUILD)/reports/13_eco_check_*.rpt
 	@for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
 		if ECO_ROUND=$$round $(OPENROAD) -no_init -exit -threads $(call stage_threads,13_eco) flow/eco.tcl > $(BUILD)/logs/13_eco_$$round.log 2>&1; then \
 			cp $(BUILD)/logs/13_eco_$$round.log $(BUILD)/logs/13_eco.log; exit 0; fi; \

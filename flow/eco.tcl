@@ -48,6 +48,34 @@ proc hold_net {net} {
   foreach object [list $shapes $path $path_shape] {
     $object -delete
   }
+
+  # router patches
+  # The path iterator skips the rectangles that the router adds to a wire, mostly minimum
+  # area patches at line ends, and the router would then see those ends short by the patch.
+  # Each patch is read from the wire's encoding: the decoder gives its layer and the point
+  # that it is drawn from, and the raw data (opcode 14 and three operands) its offsets.
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+    }
+  }
+  set patches 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $::odb::dbWireDecoder_RECT} continue
+    lassign [$decoder getPoint] x y
+    lassign [lindex $offsets $patches] x1 y1 x2 y2
+    odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+    incr patches
+  }
+  $decoder -delete
+  if {$patches != [llength $offsets]} {
+    error "net [$net getName]: $patches of [llength $offsets] patches decoded"
+  }
+  incr ::held_patches $patches
+
   set guides [lmap guide [$net getGuides] {
     list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
   }]
@@ -77,6 +105,7 @@ proc release_net {net held keep_wire} {
 }
 
 set held {}
+set held_patches 0
 set routed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -87,7 +116,7 @@ foreach net [$block getNets] {
   }
 }
 set routed [llength $routed_nets]
-puts "ECO route: $routed nets to route, [dict size $held] held"
+puts "ECO route: $routed nets to route, [dict size $held] held with $held_patches patches"
 
 # detailed route
 # The router reads the block once in a session, and takes pin access from the database,
@@ -175,10 +204,10 @@ dict for {net entry} $held {
   }
 }
 
-# The router takes a held net's shapes as fixed and does not hold the new wires to every
-# rule against them (eco_rules.tcl). The block is checked again in a session of its own, in
-# windows around the wires of the nets routed in this round, and both nets of each violation
-# that names one of those are freed for the next round, where neither is held.
+# The router misses corner spacing between a new wire and a held net's line end on the next
+# track (eco_rules.tcl). The block is checked again in a session of its own, in windows
+# around the wires of the nets routed in this round, and both nets of each violation that
+# names one of those are freed for the next round, where neither is held.
 set check_violations {}
 if {!$failed} {
   set routed_here {}

@@ -1,10 +1,11 @@
 # Rule check of the ECO's route
-# The ECO route holds every unchanged net as a special net, and the router takes a held
-# net's shapes as fixed without holding the new wires to every rule against them: in run
-# flow11 its own report was clean, and sign-off's routing check found 24 corner spacing and
-# end-of-line violations between routed and held nets. The block is therefore checked again
-# in a session of its own (eco_check.tcl), where every net is an ordinary routed net, in
-# windows around the wires of the nets that a round routed.
+# The ECO route holds every unchanged net as a special net, whose shapes the router takes as
+# fixed. Its own check then misses corner spacing where a new via, or the patch on it, ends
+# within a few nm of a held net's line end on the next M2 or M3 track: on release 1.0's
+# routed block drt::check_drc found 17 such violations of the first round with every net
+# routed, and none with the other nets held. The block is therefore checked again in a
+# session of its own (eco_check.tcl), where every net is an ordinary routed net, in windows
+# around the wires of the nets that a round routed.
 
 set ::eco_check_script [file join [file dirname [file normalize [info script]]] eco_check.tcl]
 
@@ -74,7 +75,7 @@ proc rule_check {nets} {
   close $file
   set ::env(ECO_CHECK_DB) $check_db
   set ::env(ECO_CHECK_BOXES) $build/reports/13_eco_check_windows.txt
-  set ::env(ECO_CHECK_REPORT) $build/reports/13_eco_check.rpt
+  set ::env(ECO_CHECK_REPORT) $build/reports/13_eco_check_$::env(ECO_ROUND).rpt
   set log $build/logs/13_eco_check_$::env(ECO_ROUND).log
   file delete $::env(ECO_CHECK_REPORT)
   set failed [catch {exec openroad -no_init -exit -threads [ord::thread_count] $::eco_check_script >& $log} message]
