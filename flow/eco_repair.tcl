@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 # repair on extracted parasitics
 # Buffers are never removed, so that every cell of the routed netlist stays.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 

@@ -47,6 +47,7 @@ proc slack_figures {} {
     dict set figures "shift hold $corner (scan inputs)" [format %.1f $worst]
   }
   dict set figures "max slew violations" [sta::max_slew_violation_count]
+  dict set figures "worst slew, ps" [format %.1f [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}]]
   dict set figures "max capacitance violations" [sta::max_capacitance_violation_count]
   return $figures
 }

@@ -62,6 +62,9 @@ export DETAIL_ROUTE_ITERATIONS = 64
 # 7 through its sixteenth, each between a new net and a held one, which only the next round
 # can move. A round therefore stops well before the detailed route stage's limit.
 export ECO_ROUTE_ROUNDS = 4
+# Margin of the ECO's electrical repair under the slew limit, percent. Release 1.0 stopped at
+# the limit and signed off with 319.4 ps against 320 ps at u_arm/_13919_/B.
+export ECO_SLEW_MARGIN = 5
 # side of the windows in which the rule check after each round of the ECO's route runs, um
 export ECO_CHECK_TILE = 20
 export ECO_ROUTE_ITERATIONS = 16
