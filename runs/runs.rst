@@ -9,24 +9,6 @@ global-route parasitics, unless a note names another source. The runs up
 to flow, fourth have ideal clocks, and the later ones a propagated clock
 tree.
 
-Run              Stage reached    WNS ps     TNS ns     Hold   Overflow DRC   Area um2
-================ ================ ========== ========== ====== ======== ===== ===============
-synth-keep0      synthesis        148 (1)    0 (1)      --     --       --    14,534 (2)
-synth-keep5000   synthesis        -40 (1,3)  -0.59 (1)  --     --       --    11,552 (2)
-place-keep0      global placement --         --         --     --       --    14,637 (2)
-flow, second     detail placement -459.0     -151.4     --     --       --    10,400 + 2,167
-flow, third      detail placement -242.1     -51.2      --     --       --    10,610 + 2,167
-flow, fourth     detail placement -12.3      -0.016     --     --       --    10,612 + 2,167
-base             floorplan        237.7 (4)  0 (4)      --     --       --    11,827 (2)
-pol              floorplan        216.6 (4)  0 (4)      --     --       --    11,595 (2)
-================ ================ ========== ========== ====== ======== ===== ===============
-
-(1) Synthesized netlist, no wires, no scan flops. (2) Cells and SRAMs from
-the synthesis report. (3) The worst path is from ``test_mode``, held at 0 in
-sign-off's mode ``func``; the worst path between registers had 15.8 ps.
-(4) Floorplan database of release 1.0's synthesis (``base``) and of the same
-with flop polarity chosen in synthesis (``pol``), no wires.
-=======
 DRC gives the violations of the sign-off's routing check and the markers of
 its drc check (routing / drc) where the routed run was signed off, and
 otherwise the router's violations after the iteration that the note names.
@@ -35,30 +17,36 @@ buffers are those of the repair stage's own report unless a note says
 otherwise. A dash means that the run gives no figure, mostly because it did
 not reach the stage that gives it.
 
-================ =================== ========== ========= ======== ======== ==================== =================== ========== ==========
-Run              Stage reached       WNS ps     TNS ps    Hold ps  Overflow DRC                  Area um2            Hold buf.  Cells
-================ =================== ========== ========= ======== ======== ==================== =================== ========== ==========
-synth-keep0      synthesis           148 (1)    0 (1)     --       --       --                   14,534 (2)          --         97,330 (2)
-synth-keep5000   synthesis           -40 (1,3)  -590 (1)  --       --       --                   11,552 (2)          --         74,240 (2)
-place-keep0      global placement    --         --        --       --       --                   14,637 (2)          --         --
-flow, second     detail placement    -459.0     -151,400  --       --       --                   10,400 + 2,167 (4)  --         73,424 (4)
-flow, third      detail placement    -242.1     -51,172   --       --       --                   10,610 + 2,167 (4)  --         77,249 (4)
-flow, fourth     detail placement    -12.3      -15.5     --       --       --                   10,612 + 2,167 (4)  --         77,252 (4)
-flow, fifth      global route (5)    +5.1 (6)   0 (6)     -9.3 (6) stopped  --                   --                  14,894 (7) 94,184
-flow2            global route        -11.4      -23.7     +7.6     0        --                   --                  7,633      86,847 (8)
-flow3            GDS (9)             -13.7      -18.2     +6.3     0        4,313 / 250 (10)     11,946 + 2,167 (10) 8,971      88,201 (8)
-flow4            global route (11)   0.0        0         +8.0     0        30,222 (12)          --                  4,701      83,934 (8)
-flow5            route, iter. 0 (13) 0.0        0         +8.0     0        30,222 (12)          --                  4,701      83,934 (8)
-flow6            global route (14)   -22.7      -25.3     +8.0     0        --                   --                  4,701      83,978 (8)
-flow7            route, iter. 0 (15) 0.0        0         +8.0     0        20,504 (12)          --                  4,746      83,970 (8)
-flow8            GDS (16)            +7.9       0         -20.9    0        0 / 0 (10)           11,576 + 2,167 (10) 4,745      84,128 (7)
-flow9            global route (17)   -5.3       -6.1      +7.8     0        --                   --                  4,535      83,872 (8)
-flow10           GDS (18)            +7.8       0         +7.5     0        28,950 / 19,468 (18) --                  4,745+168  84,298 (7)
-flow11           GDS (19)            +7.8       0         +7.5     0        24 / 2 (10)          --                  4,745+168  84,298 (7)
-release          GDS (20)            +7.9       0         +7.4     0        0 / 0 (10)           11,589 + 2,167 (10) 4,745+168  84,298 (7)
-base             floorplan           237.7 (21) 0 (21)    --       --       --                   11,827 (2)          --         76,337 (2)
-pol              floorplan           216.6 (21) 0 (21)    --       --       --                   11,595 (2)          --         72,496 (2)
-================ =================== ========== ========= ======== ======== ==================== =================== ========== ==========
+============== =================== ========== ======== ======== ======== ==================== =================== ========== ===========
+Run            Stage reached       WNS ps     TNS ps   Hold ps  Overflow DRC                  Area um2            Hold buf.  Cells
+============== =================== ========== ======== ======== ======== ==================== =================== ========== ===========
+synth-keep0    synthesis           148 (1)    0 (1)    --       --       --                   14,534 (2)          --         97,330 (2)
+synth-keep5000 synthesis           -40 (1,3)  -590 (1) --       --       --                   11,552 (2)          --         74,240 (2)
+place-keep0    global placement    --         --       --       --       --                   14,637 (2)          --         --
+flow, second   detail placement    -459.0     -151,400 --       --       --                   10,400 + 2,167 (4)  --         73,424 (4)
+flow, third    detail placement    -242.1     -51,172  --       --       --                   10,610 + 2,167 (4)  --         77,249 (4)
+flow, fourth   detail placement    -12.3      -15.5    --       --       --                   10,612 + 2,167 (4)  --         77,252 (4)
+flow, fifth    global route (5)    +5.1 (6)   0 (6)    -9.3 (6) stopped  --                   --                  14,894 (7) 94,184
+flow2          global route        -11.4      -23.7    +7.6     0        --                   --                  7,633      86,847 (8)
+flow3          GDS (9)             -13.7      -18.2    +6.3     0        4,313 / 250 (10)     11,946 + 2,167 (10) 8,971      88,201 (8)
+flow4          global route (11)   0.0        0        +8.0     0        30,222 (12)          --                  4,701      83,934 (8)
+flow5          route, iter. 0 (13) 0.0        0        +8.0     0        30,222 (12)          --                  4,701      83,934 (8)
+flow6          global route (14)   -22.7      -25.3    +8.0     0        --                   --                  4,701      83,978 (8)
+flow7          route, iter. 0 (15) 0.0        0        +8.0     0        20,504 (12)          --                  4,746      83,970 (8)
+flow8          GDS (16)            +7.9       0        -20.9    0        0 / 0 (10)           11,576 + 2,167 (10) 4,745      84,128 (7)
+flow9          global route (17)   -5.3       -6.1     +7.8     0        --                   --                  4,535      83,872 (8)
+flow10         GDS (18)            +7.8       0        +7.5     0        28,950 / 19,468 (18) --                  4,745+168  84,298 (7)
+flow11         GDS (19)            +7.8       0        +7.5     0        24 / 2 (10)          --                  4,745+168  84,298 (7)
+release        GDS (20)            +7.9       0        +7.4     0        0 / 0 (10)           11,589 + 2,167 (10) 4,745+168  84,298 (7)
+base           floorplan           237.7 (21) 0 (21)   --       --       --                   11,827 (2)          --         76,337 (2)
+pol            floorplan           216.6 (21) 0 (21)   --       --       --                   11,595 (2)          --         72,496 (2)
+rel10          final (22)          --         --       --       0        --                   --                  4,745+168  83,969 (23)
+t1             repair (24)         +5.0       0        +8.0     --       --                   --                  4,421      80,625 (23)
+t2             repair (24)         -3.0       -3.0     +8.0     --       --                   --                  1,216      76,713 (23)
+t3             global route (24)   +1.0       0        +8.0     0        --                   --                  1,173+47   76,697 (23)
+rel11a         route (25)          -2.6       -5.8     +8.0     0        --                   --                  1,451+120  76,267 (23)
+rel11b         ECO route (26)      +11.4      0        +8.0     0        21 (26)              --                  1,178+156  76,459 (26)
+============== =================== ========== ======== ======== ======== ==================== =================== ========== ===========
 
 (1) Synthesized netlist, no wires, no scan flops. (2) From the synthesis
 report. The areas include the six SRAMs, which that report gives as 2,064
@@ -102,7 +90,17 @@ flow8's stages rebuilt to the byte from a clean checkout, and the ECO route
 with a rule check after each round (record release-1.0). (21) Floorplan
 database of release 1.0's synthesis (``base``) and of the same with flop
 polarity chosen in synthesis (``pol``), no wires, SS, ideal clocks; record
-flop-polarity.
+flop-polarity. (22) Release 1.0 rebuilt from a clean checkout of 5a1c64d
+through the ECO and the final stage, no GDS; its router and ECO rounds
+repeated release 1.0's (records clock-hold, power-split). (23) Cells after
+timing repair, counted by the repair stage. (24) Trials of release 1.0's
+netlist with the changes of record clock-hold; slack is the stage's own
+report on its parasitics. (25) First release run of 1.1 (commit 7fb0849),
+stopped in detailed route for its clock-pin slew; slack from global route.
+(26) Second release run of 1.1 (commit 63d076e): slack from the ECO repair
+on extracted parasitics, cells after it, and the ECO route's rule check
+after its fourth and last round, where the stage failed (record
+release-1.1).
 
 Run ``dry`` is an unrouted copy of the global route of flow3, taken through
 fill, GDS and parts of the sign-off run while flow3 was being routed.
