@@ -14,17 +14,19 @@ Runs
 ``release`` of that checkout, pinned thread counts). Its router reported
 20,924, 3,035 and 2,126 violations in its first three iterations, as in the
 release 1.0 record, so its stage databases stand for release 1.0. The trials
-start from its synthesized netlist with 4 threads in every stage:
+start from its synthesized netlist with 4 threads in every stage (t5 with 8,
+the pinned count):
 
-====== ============================================================== ===============
-Run    Change                                                         From
-====== ============================================================== ===============
-t1     outline from settings, synthesis buffers removed at floorplan   synthesis
-t4     t1, fanout trees of electrical repair from BUFx4f and smaller   t1 scan stitch
-t2     t1, no dummy loads, SRAM clock lead (first form), HB hold cells,
-       scan chains by clock arrival                                   t1 placement
-t3     t4 with the final form of every change of t2                   t4 placement
-====== ============================================================== ===============
+=== ================================================================= ===================
+Run Change                                                            From
+=== ================================================================= ===================
+t1  outline from settings, synthesis buffers removed at floorplan     synthesis
+t4  t1, fanout trees of electrical repair from BUFx4f and smaller     t1 scan stitch
+t2  t1, no dummy loads, SRAM clock lead (first form), HB hold cells,  t1 placement
+    scan chains by clock arrival
+t3  t4 with the changes of t2, SRAM pins moved up the tree for lead   t4 placement
+t5  release 1.1 netlist, SRAM pins buffered, slow clock pins buffered placement of rel11a
+=== ================================================================= ===================
 
 Hold buffers by cause
 ---------------------
@@ -37,7 +39,7 @@ shift and every other buffer mode func. Every buffer of ``rel10`` was needed
 at the fast corner. Skew is the capture clock's arrival less the launch's at
 the check, median over the buffers of a kind.
 
-======================== ======== ========== ========== ======= ======= =======
+======================== ======== ========== ========== ======= =======
 Kind                     rel10    Skew FF    Skew SS    t2      t3
                          BUFx2    ps         ps         HB4     HB4
 ======================== ======== ========== ========== ======= =======
