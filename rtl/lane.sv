@@ -388,9 +388,21 @@ module lane #(
   logic [6:0] bank_address;
   logic [55:0] write_data;
 
+  // The SRAM's clock pin draws the same energy on every edge, enabled or not, so its clock runs only in the cycles
+  // that the registered chip enable opens. In those cycles the bank acts as before, and in the others it does
+  // nothing either way. The enable leaves out the reset, since the bank holds no reset state.
+  logic clock_bank;
+
+  clock_gate u_gate_bank (
+    .clk        (clk),
+    .enable     (bank_enable),
+    .test_enable(scan_en),
+    .gated_clk  (clock_bank)
+  );
+
   // bits 31:28 of each half are reserved, written as zero and never read
   state_bank u_bank (
-    .clk         (clk),
+    .clk         (clock_bank),
     .chip_enable (bank_enable),
     .write_enable(bank_write),
     .address     (bank_address),
