@@ -10,14 +10,41 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 set block [ord::get_db_block]
 
-# SRAM clock pins off the tree
-# The tree builder gives macros a tree of their own, balanced apart from the registers. Each
-# SRAM's clock pin is taken off its net here and joins the register tree once it is built.
+# SRAM clock gates off the tree
+# Each SRAM is clocked through a clock gate of its own (the bank gate of its lane), which the
+# tree builder would hang on the macro tree, balanced apart from the registers. The gate's
+# clock pin is taken off its net here and joins the register tree once it is built. Global
+# placement puts the gate up to 25 um from the SRAM's clock pin, where no leaf of the
+# register tree may be near (127 um to the nearest driver in the first trial), so the gate
+# moves beside the pin first, as the buffer below does, and is legalized with the tree.
+proc sram_gate {inst} {
+  set net [[$inst findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+      if {[llength [$net getITerms]] != 2} {
+        error "the clock gate [$gate getName] of SRAM [$inst getName] drives other pins"
+      }
+      return $gate
+    }
+  }
+  error "SRAM [$inst getName] has no clock gate of its own"
+}
+
+proc beside_clock_pin {inst} {
+  set box [$inst getBBox]
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -2.0 : 2.0}]
+  list [expr {$pin_x + round($side * 1000)}] $pin_y
+}
+
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  dict set sram_clocks [$inst getName] [[$pin getNet] getName]
+  set gate [sram_gate $inst]
+  $gate setLocation {*}[beside_clock_pin $inst]
+  set pin [$gate findITerm CLK]
+  dict set sram_clocks [$inst getName] [list [$pin getInst] [[$pin getNet] getName]]
   $pin disconnect
 }
 
@@ -32,15 +59,21 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets \
   -dont_use_dummy_load
 
-# SRAM clock pins onto the register tree
-# Each pin joins the leaf net, below its old net, whose driver stands nearest the pin.
+# SRAM clock gates onto the register tree
+# Each gate's clock pin joins the leaf net, below its old net, whose driver stands nearest the
+# pin, among the leaves that clock other clock gates: the SRAM then sees the same levels of
+# the tree as the lane's gated flops, less the levels below their gates. The walk passes
+# every buffer of the tree: besides the builder's clkbuf cells, its delaybuf cells of latency
+# balancing stand at the top levels, and a walk through clkbuf cells alone reached 2 of the
+# tree's leaves in the first trial of the gated SRAM clocks. Leaves of the register tree,
+# which the second trial took for two SRAMs, came 40 to 48 ps after the flops beside them.
 proc leaf_nets {net} {
   set leaves {}
   set below 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match clkbuf* [$inst getName]]} {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend leaves {*}[leaf_nets [$out getNet]]
@@ -55,6 +88,15 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+proc drives_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -64,15 +106,15 @@ proc net_driver {net} {
   return NULL
 }
 
-dict for {name net_name} $sram_clocks {
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
+dict for {name entry} $sram_clocks {
+  lassign $entry gate net_name
+  set pin [$gate findITerm CLK]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
   foreach leaf [leaf_nets [$block findNet $net_name]] {
     set driver [net_driver $leaf]
-    if {$driver eq "NULL"} continue
+    if {$driver eq "NULL" || ![drives_gate $leaf]} continue
     set box [[$driver getInst] getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -84,7 +126,8 @@ dict for {name net_name} $sram_clocks {
     error "no leaf of $net_name found for SRAM $name"
   }
   $pin connect $best
-  puts [format "SRAM %s clock pin on %s, driver %.1f um away" $name [$best getName] [expr {$best_distance / 1000.0}]]
+  puts [format "SRAM %s clock gate %s on %s, driver %.1f um away" $name [$gate getName] [$best getName] \
+    [expr {$best_distance / 1000.0}]]
 }
 
 # legal placement of the tree's buffers
@@ -100,13 +143,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM clock lead
-# The SRAMs hang on leaves of the ungated tree, which mostly reach them before the gated
-# leaves reach the lane flops around them. The SRAM holds its inputs 55 ps after its clock
+# The SRAMs' gates hang on leaves of the ungated tree, which mostly reach them before the
+# gated leaves reach the lane flops around them. The SRAM holds its inputs 55 ps after its clock
 # (derate included), which took 1,743 hold buffers in release 1.0, where each SRAM was clocked
 # within 15 ps of those flops. Its read data leaves 218 ps after the clock and had 150 ps of
 # hold and 560 ps of setup to spare. One buffer beside each SRAM's clock pin keeps the edge
 # sharp, since the nearest leaf's driver can stand 50 um away (up to 110 ps at TT on placement
-# parasitics without it, against the clock limit of 60 ps). More buffers follow only while
+# parasitics without it, against the clock limit of 60 ps), and the clock gate ahead of it
+# is an ICGx1. More buffers follow only while
 # the SRAM still leads the flops by SRAM_CLOCK_LEAD at the fast corner. Moving a pin up the
 # tree for more lead put three SRAMs on one 65 um net of the top level, and was dropped.
 proc neighbour_arrival {inst} {
@@ -137,10 +181,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set target [neighbour_arrival $inst]
   incr index
-  set box [$inst getBBox]
-  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-  set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -2.0 : 2.0}]
-  set location [list [expr {$pin_x + round($side * 1000)}] $pin_y]
+  set location [beside_clock_pin $inst]
   set pin [$inst findITerm clk]
   set arrival [get_property [get_pins $name/clk] arrival_min_rise]
   set buffers 0
