@@ -154,10 +154,35 @@ proc access_nets {log} {
   dict values $nets
 }
 
+# keepouts
+# A corner-spacing violation that the router did not see (below) keeps a routing obstruction
+# on its marker in every later round: the gap between the routed net's corner and the held
+# net's line end, grown by ECO_KEEPOUT nm. The router holds spacing to obstructions, so the
+# routed net, freed alone, cannot put a corner there again. The obstructions are removed
+# before the block is saved or checked.
+set keepout_file $build/reports/13_eco_keepouts.txt
+set keepouts {}
+if {$::env(ECO_ROUND) > 1 && [file exists $keepout_file]} {
+  set file [open $keepout_file]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    lappend keepouts [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+  }
+  close $file
+} else {
+  file delete $keepout_file
+}
+puts "ECO route: [llength $keepouts] keepouts"
+
 set route_log $build/reports/13_eco_route.log
 set failed [catch {tee -file $route_log [list detailed_route -output_drc $build/reports/13_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 -no_pin_access]} message]
 set last_round [expr {$::env(ECO_ROUND) >= $::env(ECO_ROUTE_ROUNDS)}]
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 if {$failed} {
   set freed [access_nets $route_log]
   if {![llength $freed]} {
@@ -206,9 +231,14 @@ dict for {net entry} $held {
 
 # The router misses corner spacing between a new wire and a held net's line end on the next
 # track (eco_rules.tcl). The block is checked again in a session of its own, in windows
-# around the wires of the nets routed in this round, and both nets of each violation that
-# names one of those are freed for the next round, where neither is held.
+# around the wires of the nets routed in this round. Of each violation that names one of
+# those, only the nets that this round routed are freed, and its marker becomes a keepout
+# of the later rounds (above). Freeing the held net as well, as release 1.0 did, routes a
+# long net again that meets new held line ends all along its way: on release run rel11b's
+# block the rounds then found 25, 21, 14 and 12 violations. Freeing the routed net alone
+# without a keepout gave it the same wire again (25, then 24).
 set check_violations {}
+set new_keepouts {}
 if {!$failed} {
   set routed_here {}
   foreach net $routed_nets {
@@ -219,12 +249,23 @@ if {!$failed} {
     if {[llength [lmap net $nets {expr {[dict exists $routed_here $net] ? $net : [continue]}}]]} {
       lappend check_violations $violation
       if {!$last_round} {
-        lappend freed {*}$nets
+        lappend freed {*}[lmap net $nets {expr {[dict exists $routed_here $net] ? $net : [continue]}}]
+        lappend new_keepouts $violation
       }
     }
   }
   set freed [lsort -unique $freed]
   puts "rule check: [llength $check_violations] violations name a net routed in this round"
+}
+
+if {[llength $new_keepouts]} {
+  set grow [expr {$::env(ECO_KEEPOUT) * [$block getDbUnitsPerMicron] / 1000}]
+  set file [open $keepout_file a]
+  foreach violation $new_keepouts {
+    lassign [string range [lindex $violation end] 4 end] x1 y1 x2 y2
+    puts $file [list [lindex $violation 1] [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+  }
+  close $file
 }
 
 # freed nets lose their wires

@@ -22,8 +22,12 @@ proc route_violations {report} {
       set sources {}
     } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
       set sources [lsort [regexp -all -inline {\S+} $sources]]
+    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+      lappend violations [list $type $layer {*}$sources "box:$box"]
     } elseif {[regexp {on Layer (\S+)} $line -> layer]} {
-      lappend violations [list $type $layer {*}$sources]
+      error "router report $report: unread marker line '$line'"
     }
   }
   close $file

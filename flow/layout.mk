@@ -79,6 +79,9 @@ export ECO_ROUTE_ROUNDS = 4
 export ECO_SLEW_MARGIN = 5
 # side of the windows in which the rule check after each round of the ECO's route runs, um
 export ECO_CHECK_TILE = 20
+# growth of the routing obstruction that the ECO's route keeps on a corner-spacing marker of
+# an earlier round, nm (eco.tcl)
+export ECO_KEEPOUT = 2
 export ECO_ROUTE_ITERATIONS = 16
 
 # final
