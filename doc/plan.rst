@@ -315,8 +315,8 @@ Both resets are active low. Each reset, assertion as well as release, passes
 through a two-flop synchronizer in its own domain before it reaches any
 synchronous-reset flop or clock-gate enable, so no flop sees a reset edge that
 a clock did not launch. Each reset is also synchronized into the other domain.
-Every clock gate is enabled while its domain is in reset, so flops behind it
-take their reset values.
+Every clock gate in front of flops is enabled while its domain is in reset, so
+the flops behind it take their reset values.
 
 ================== ============================================================
 Reset              Effect
@@ -641,8 +641,12 @@ Clocking and scan
 gates (``ICGx1`` behind the ``clock_gate`` wrapper, test enable on
 ``scan_en``) gate each lane's stage groups by the valid entering them, the arm
 table and the arm stage outside arm closes, and each scale register of the
-register bank by its write. Each gate's enable includes the synchronized reset
-of its domain. Registers on port paths must reach the mean clock arrival within
+register bank by its write. Each gate in front of flops has the synchronized
+reset of its domain in its enable. Each SRAM is clocked through a gate of its
+own, the bank gate, which its registered chip enable opens: the kit's model of
+the macro draws 1.345 pJ on every clock edge, enabled or not, and the bank acts
+only on enabled edges, so the gate changes nothing but that energy. The bank
+holds no reset state, so that gate's enable leaves the reset out. Registers on port paths must reach the mean clock arrival within
 5% of the period.
 
 Every flip-flop is a mux-D scan flop, swapped in after synthesis, except the
@@ -659,9 +663,13 @@ launches.
 
 The tree is built without dummy loads, since its leaves are driven by
 ``BUFx12f`` and ``BUFx16f`` and padding them to equal load moved no gate's
-arrival by a picosecond (record clock-hold). Each SRAM is clocked at least
-55 ps ahead of the flops beside it at the fast corner. The macro holds its
-inputs for 55 ps with derate, while its read data leaves 218 ps after the
-clock, so the lead replaces the hold buffers that its inputs would otherwise
-need. Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which
+arrival by a picosecond (record clock-hold). Each SRAM's bank gate stands
+beside the macro's clock pin, on the nearest leaf of the tree that clocks other
+gates, with one buffer between the gate and the pin for a sharp edge. The
+macro holds its inputs for 55 ps with derate, while its read data leaves
+218 ps after the clock, so the SRAM gains on hold wherever it is clocked ahead
+of the flops beside it. A delay buffer more is added only while the SRAM
+would still lead those flops by 55 ps at the fast corner. In the trial run of
+the bank gates the SRAMs led the flops beside them by -5 to +23 ps at the fast
+corner on placement parasitics. Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which
 the platform bars elsewhere.
