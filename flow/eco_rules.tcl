@@ -80,6 +80,10 @@ proc rule_check {nets} {
   set ::env(ECO_CHECK_DB) $check_db
   set ::env(ECO_CHECK_BOXES) $build/reports/13_eco_check_windows.txt
   set ::env(ECO_CHECK_REPORT) $build/reports/13_eco_check_$::env(ECO_ROUND).rpt
+  set ::env(ECO_CHECK_NETS) $build/reports/13_eco_check_nets.txt
+  set file [open $::env(ECO_CHECK_NETS) w]
+  puts $file [join [lmap net $nets {$net getName}] \n]
+  close $file
   set log $build/logs/13_eco_check_$::env(ECO_ROUND).log
   file delete $::env(ECO_CHECK_REPORT)
   set failed [catch {exec openroad -no_init -exit -threads [ord::thread_count] $::eco_check_script >& $log} message]

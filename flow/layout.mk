@@ -72,13 +72,20 @@ export DETAIL_ROUTE_ITERATIONS = 64
 # frees the nets involved, and the next round routes them again. In the first ECO of run
 # flow, the route went from 132 violations to 7 by its fourth iteration and then kept 3 to
 # 7 through its sixteenth, each between a new net and a held one, which only the next round
-# can move. A round therefore stops well before the detailed route stage's limit.
-export ECO_ROUTE_ROUNDS = 4
+# can move. A round therefore stops well before the detailed route stage's limit. A round
+# frees only the nets that it routed and keeps an obstruction at each marker (eco.tcl), so
+# later rounds route few nets: 200, 25 and 10 on release run rel11b's block (run eco-keep),
+# where freeing both nets of each marker had routed 200, 46, 28 and 20 and still failed
+# (run eco11). Such a round takes about ten minutes, so the stage allows six.
+export ECO_ROUTE_ROUNDS = 6
 # Margin of the ECO's electrical repair under the slew limit, percent. Release 1.0 stopped at
 # the limit and signed off with 319.4 ps against 320 ps at u_arm/_13919_/B.
 export ECO_SLEW_MARGIN = 5
 # side of the windows in which the rule check after each round of the ECO's route runs, um
 export ECO_CHECK_TILE = 20
+# half side of the window in which the rule check repeats each marker at a routed net, um
+# (eco_check.tcl)
+export ECO_CHECK_CONFIRM = 1.5
 # growth of the routing obstruction that the ECO's route keeps on a corner-spacing marker of
 # an earlier round, nm (eco.tcl)
 export ECO_KEEPOUT = 2
