@@ -155,12 +155,15 @@ proc access_nets {log} {
 }
 
 # keepouts
-# A corner-spacing violation that the router did not see (below) keeps a routing obstruction
-# on its marker in every later round: the gap between the routed net's corner and the held
-# net's line end, grown by ECO_KEEPOUT nm. The router holds spacing to obstructions, so the
-# routed net, freed alone, cannot put a corner there again. The obstructions are removed
-# before the block is saved or checked.
+# A violation that the rule check finds at a routed net and the router did not report (below)
+# keeps a routing obstruction on its marker in every later round: for corner spacing, the gap
+# between the routed net's corner and the held net's line end, grown by ECO_KEEPOUT nm. The
+# router holds spacing to obstructions, so the routed net, freed alone, cannot put a corner
+# there again. A keepout that the router's own violations of a round touch is dropped, since
+# it stands where a net must go. The obstructions are removed before the block is saved or
+# checked.
 set keepout_file $build/reports/13_eco_keepouts.txt
+set keepout_lines {}
 set keepouts {}
 if {$::env(ECO_ROUND) > 1 && [file exists $keepout_file]} {
   set file [open $keepout_file]
@@ -168,12 +171,15 @@ if {$::env(ECO_ROUND) > 1 && [file exists $keepout_file]} {
     if {$line eq ""} continue
     lassign $line layer_name x1 y1 x2 y2
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "keepout on unknown layer: $line"
+    }
+    lappend keepout_lines $line
     lappend keepouts [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
   }
   close $file
-} else {
-  file delete $keepout_file
 }
+file delete $keepout_file
 puts "ECO route: [llength $keepouts] keepouts"
 
 set route_log $build/reports/13_eco_route.log
@@ -258,13 +264,52 @@ if {!$failed} {
   puts "rule check: [llength $check_violations] violations name a net routed in this round"
 }
 
-if {[llength $new_keepouts]} {
-  set grow [expr {$::env(ECO_KEEPOUT) * [$block getDbUnitsPerMicron] / 1000}]
-  set file [open $keepout_file a]
-  foreach violation $new_keepouts {
-    lassign [string range [lindex $violation end] 4 end] x1 y1 x2 y2
-    puts $file [list [lindex $violation 1] [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+proc violation_box {violation} {
+  string range [lindex $violation end] 4 end
+}
+
+proc boxes_touch {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
+}
+
+# keepouts of the next round
+if {!$failed && !$last_round} {
+  set kept {}
+  foreach line $keepout_lines {
+    lassign $line layer_name x1 y1 x2 y2
+    set touched 0
+    foreach violation $eco_violations {
+      if {[lindex $violation 1] eq $layer_name && [lsearch -glob [lrange $violation 2 end] obstruction*] >= 0
+          && [boxes_touch [violation_box $violation] [list $x1 $y1 $x2 $y2]]} {
+        set touched 1
+      }
+    }
+    if {!$touched} {
+      lappend kept $line
+    }
   }
+  set grow [expr {$::env(ECO_KEEPOUT) * [$block getDbUnitsPerMicron] / 1000}]
+  foreach violation $new_keepouts {
+    lassign [violation_box $violation] x1 y1 x2 y2
+    set reported 0
+    foreach other $eco_violations {
+      if {[lrange $other 0 1] eq [lrange $violation 0 1] && [boxes_touch [violation_box $other] [list $x1 $y1 $x2 $y2]]} {
+        set reported 1
+      }
+    }
+    if {!$reported} {
+      lappend kept [list [lindex $violation 1] [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+    }
+  }
+  puts "keepouts: [llength $keepout_lines] in this round, [llength $kept] for the next"
+  set file [open $keepout_file w]
+  puts $file [join $kept \n]
+  close $file
+} elseif {$failed} {
+  set file [open $keepout_file w]
+  puts $file [join $keepout_lines \n]
   close $file
 }
 
