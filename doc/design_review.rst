@@ -281,8 +281,15 @@ does about them:
      - The ECO route needed all four of its rounds (rule check 28, 5, 1, 0),
        so a route needing one more would fail the stage.
      - major
-     - The cause and the change to the ECO route are in record eco-rules.
-     - Record eco-rules, record release-1.1
+     - The router does not hold corner spacing to a held net's line end.
+       A violation now frees only the nets that the round routed and keeps
+       a routing obstruction on its marker in later rounds, markers are
+       repeated in a centred window before they count, and the stage allows
+       six rounds. On release 1.0's block the route passed in round 4 of 6
+       (25, 3, 1, 0), as many rounds as before; on rel11b's block, where
+       freeing both nets failed, the rounds went from 25 to 10 before the
+       last change (record eco-rules).
+     - Runs eco-keep10 and eco-keep, record eco-rules, record release-1.1
    * - V5
      - A new user's ``make signoff`` of 5a1c64d took 5 h 45 min on another
        machine, far beyond the detailed route's 64.7 minutes in the record.

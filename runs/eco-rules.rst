@@ -183,6 +183,127 @@ The repair stage's report (``reports/13_eco_repair.rpt``) of run ``eco``::
 
 The repaired figure estimates the new nets from placement.
 
+Release 1.1: freeing the routed net with a keepout
+--------------------------------------------------
+
+Release run rel11b failed in its ECO route (record release-1.1), and the
+route of this record, with patches held, was run again on a copy of its
+ECO-repaired block (run ``eco11``, at 2abffaa). Its rounds found 25, 21, 14
+and 12 violations at the nets they routed (200, 46, 28 and 20 nets), and
+the stage failed after round 4. Every violation of round 1 names two nets,
+21 of them corner spacing on M2 and M3 and 4 the router's own shorts.
+``signoff run --only routing`` on the block of that round (a copy taken
+while its rule check ran; 664 s) failed with exactly these 25: 10 corner
+spacing on M2, 11 on M3 and 4 shorts on M2, so the rule check is right on
+them. In later rounds the held net freed with each violation was often a
+long net, which met new held line ends along its whole way: ``_0835_``,
+freed in round 1, stood in five violations of round 2.
+
+Three other rules were tried on the same block, each with the route and
+check of this record otherwise unchanged:
+
+=============== =================================== ==========================
+Run             Rule after a round                  Result
+=============== =================================== ==========================
+``eco-routed``  free only the nets that the round   25, then 24 at the 21
+                routed                              nets: the router gave
+                                                    them the same wires
+``eco-open``    hold nets far from the nets to      stopped at 90% of the
+                route, leave the 24,807 near their  first iteration: 28 min,
+                guides as ordinary nets with their  25 GB and 2,598
+                wires and no guides                 violations, since the
+                                                    router routes those nets
+                                                    again
+``eco-keep``    free only the nets that the round   see below
+                routed, and keep an obstruction on
+                each marker in every later round
+=============== =================================== ==========================
+
+Run ``eco-open`` shows that the router does not keep an ordinary net's
+wire when the net has no guides: it routes it again inside each of its
+workers, so the neighbours cannot be shown to it as ordinary nets without
+routing them all again.
+
+The rule of run ``eco-keep`` is now the ECO route's (commit 60ea333). The
+marker of a corner-spacing violation lies in the gap between the routed
+net's corner and the held net's line end; an obstruction there, grown by
+``ECO_KEEPOUT`` (2 nm), is a fixed shape, to which the router holds metal
+spacing, so the routed net, freed alone, cannot put its corner there again.
+The router's own violations (shorts) still free both nets, since there the
+held net's wire crosses the new net's pin. The obstructions are removed
+before the block is saved or checked.
+
+The rule check's windows of 20 um also report markers that name one net
+alone, mostly end-of-line keep-out and spacing at its own line ends: 753 of
+the 778 markers in the windows of round 1 of ``eco11``. None of them named
+a net that the round routed there, and sign-off's routing check did not
+report them, but on release 1.0's block ``net5804`` kept three such markers
+round after round (above). The same check in a window of 3 um centred on a
+marker repeats the 25 markers that sign-off found and not the single-net
+ones tried (``drt::check_drc`` in 3 um windows on a block that an earlier rule
+check of rel11b's ECO had written: 14 of 104 markers repeated, all corner
+spacing). Since commit 1051dd5 each marker at a
+routed net is checked again so centred, and only a repeated one counts; the
+others are written to ``reports/13_eco_check_N.rpt.unconfirmed``. On the
+block of round 1 of ``eco11`` the new check found the 25 markers at the
+routed nets and repeated all 25, in 10 windows (about 2 minutes, 2
+threads). With rounds that route few nets, the stage allows six rounds
+(``ECO_ROUTE_ROUNDS``).
+
+Rounds of run ``eco-keep`` on rel11b's block, with the route of commit
+60ea333 (every marker kept as an obstruction, no centred repeat):
+
+===== ===== ============================ =========================
+Round Nets  Router's new violations      Rule check at routed nets
+===== ===== ============================ =========================
+1     200   4 (shorts with held nets)    25, 25 nets freed
+2     25    5                            10, 10 nets freed
+3     10    2, against obstructions      not run, stopped
+===== ===== ============================ =========================
+
+Freeing only the routed nets with obstructions took round 2 from 21 to 10
+violations. In round 3 the router reported a short of ``net5423`` and a
+spacing violation of ``_0835_`` against the obstructions kept on round 1's
+shorts, which it had reported itself: those obstructions stood at the two
+nets' pins. Since commit 0580952 a marker that the router's own report also
+has frees both nets and keeps no obstruction, and an obstruction that the
+router's violations of a round touch is dropped. The run was stopped there;
+the release run of 1.1 is the run of the final route on a 1.1 block.
+
+Rounds of run ``eco-keep10`` on release 1.0's ECO-repaired block (the
+rebuild's own ``13_eco_repair.odb``, 170 cells, 343 nets to route; its
+detailed route has SHA-256 ``8bf97dec``), with the ECO route of commit
+0580952, at 4 threads beside the release run of 1.1:
+
+===== ===== ======================= ========================== ==========
+Round Nets  Router's new violations Rule check at routed nets  Keepouts
+                                    (markers, repeated)        after
+===== ===== ======================= ========================== ==========
+1     343   10                      26, 25                     17
+2     25    0                       3, 3                       20
+3     3     0                       1, 1                       21
+4     1     0                       0                          --
+===== ===== ======================= ========================== ==========
+
+The stage passed in round 4 of 6, with two rounds to spare. Release 1.0's
+own ECO had ended in round 4 of 4 (28, 5, 1, 0), so on this block the new
+rule takes as many rounds; the spare rounds come from the limit of six,
+which the shorter rounds allow. The marker that the centred check did not
+repeat is a corner-spacing marker of 18 x 14 nm between
+``u_summer.u_tree.rows[156]`` and ``g_lane[4].u_lane/_06445_``, whose
+corners stand 22.8 nm apart against the rule's 20 nm. The marker of rounds
+2 and 3 is one pair, ``net5806`` with the held ``_04096_`` on M3: the
+obstruction of round 2 moved ``net5806`` one track, where it met the same
+held net again, and the second obstruction cleared it. The stage's report::
+
+    slack, ps                              before   repaired      after
+    func setup slow                           7.9        7.9        7.8
+    func hold slow                          -28.4       10.7       10.2
+    func hold fast                          -18.6        8.0        6.5
+    max slew violations                         2          0          0
+
+SO_Z0_LINE
+
 Not checked
 -----------
 

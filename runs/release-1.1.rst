@@ -131,6 +131,19 @@ specification's 1.5 mW a macro and 16.18 mW from the kit's abstract model.
 The block's own part fell from 20.39 to 18.45 mW (-9.5%), and the goal needs
 18.12 mW or less.
 
-Not done: a release run that reaches sign-off, the hand-off views of 1.1,
-the sign-off's equivalence, ``rtl``, gate-level simulation and timing checks
-on the 1.1 netlist, and every figure that needs them.
+Runs ``rel11c`` and ``rel11d``, commits 912d80c and 1051dd5
+------------------------------------------------------------
+
+Both were stopped by hand, so that the release run would carry the ECO
+route's later changes (record eco-rules). Run ``rel11c`` (the SRAM bank
+gates of record sram-gate, and the ECO route that frees only the routed
+nets and keeps an obstruction on each marker) started at 23:00:56 and was
+stopped 28 minutes later at the start of its detailed route, when the
+ECO's rule check was given its centred repeat of each marker (commit
+1051dd5). Run ``rel11d`` started at 23:36:01 and was stopped 6 minutes
+later, in scan stitching, when run ``eco-keep`` showed that keepouts at
+the router's own shorts stand where the freed nets must go (commit
+0580952). Neither changes a stage before the ECO route, and neither left a
+figure that another run does not give.
+
+RELEASE_RUN_E

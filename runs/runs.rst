@@ -46,6 +46,12 @@ t2             repair (24)         -3.0       -3.0     +8.0     --       --     
 t3             global route (24)   +1.0       0        +8.0     0        --                   --                  1,173+47   76,697 (23)
 rel11a         route (25)          -2.6       -5.8     +8.0     0        --                   --                  1,451+120  76,267 (23)
 rel11b         ECO route (26)      +11.4      0        +8.0     0        21 (26)              --                  1,178+156  76,459 (26)
+trial          global route (27)   -8.9       -72.2    +8.0     0        --                   --                  1,767+65   76,680 (23)
+eco11          ECO route (28)      --         --       --       --       12 (28)              --                  --         --
+eco-routed     ECO route (29)      --         --       --       --       24 (29)              --                  --         --
+eco-open       ECO route (30)      --         --       --       --       2,598 (30)           --                  --         --
+eco-keep       ECO route (31)      --         --       --       --       10 (31)              --                  --         --
+eco-keep10     ECO route (32)      +7.8       0        +6.5     --       0 (32)               --                  4,745+168  84,298 (32)
 ============== =================== ========== ======== ======== ======== ==================== =================== ========== ===========
 
 (1) Synthesized netlist, no wires, no scan flops. (2) From the synthesis
@@ -100,7 +106,19 @@ stopped in detailed route for its clock-pin slew; slack from global route.
 (26) Second release run of 1.1 (commit 63d076e): slack from the ECO repair
 on extracted parasitics, cells after it, and the ECO route's rule check
 after its fourth and last round, where the stage failed (record
-release-1.1).
+release-1.1). (27) The netlist with the SRAM bank gates through global route,
+flow of commit a8af2d9 (record sram-gate). (28) The ECO route of 2abffaa,
+which frees both nets of each violation, on a copy of rel11b's
+ECO-repaired block: rule check after round 4 of 4 (25, 21, 14, 12; record
+eco-rules). (29) The same, freeing only the routed nets: rule check after
+round 2, where it was stopped (25, 24). (30) The same with the 24,807 nets
+near the nets to route left ordinary without guides: router violations at
+90% of its first iteration, where it was stopped. (31) The ECO route of
+commit 60ea333 (freeing the routed nets, with obstructions) on the same
+block: rule check after round 2; stopped in round 3. (32) The ECO route of
+commit 0580952 on release 1.0's ECO-repaired block: slack on the stage's
+own extraction after the route, rule check after round 4 of 6, where the
+stage passed, and the cells of release 1.0 (record eco-rules).
 
 Run ``dry`` is an unrouted copy of the global route of flow3, taken through
 fill, GDS and parts of the sign-off run while flow3 was being routed.
@@ -117,4 +135,6 @@ run, its verdict and its checks), flop-polarity (inverters on flop outputs,
 and flop polarity chosen in synthesis, which the ``rtl`` check does not
 prove), power-split (the workload power of a rebuild of release 1.0 by group
 and by unit), clock-hold (hold buffers by cause, dummy loads, synthesis
-buffers, trials t1 to t5), release-1.1 (the release run of 1.1).
+buffers, trials t1 to t5), release-1.1 (the release runs of 1.1), eco-rules
+(the ECO route's rule check and the rule that frees nets), sram-gate (the
+SRAMs' clock gates).
