@@ -302,7 +302,12 @@ held net again, and the second obstruction cleared it. The stage's report::
     func hold fast                          -18.6        8.0        6.5
     max slew violations                         2          0          0
 
-SO_Z0_LINE
+``signoff run signoff/mmcs.toml --only routing`` on the stage's database
+(``13_eco.odb``; the final stage was not run on it)::
+
+    PASS  routing      6 of 6 items passed, 573 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: wire_length_um=4.3048e+05
 
 Not checked
 -----------
