@@ -146,4 +146,18 @@ the router's own shorts stand where the freed nets must go (commit
 0580952). Neither changes a stage before the ECO route, and neither left a
 figure that another run does not give.
 
-RELEASE_RUN_E
+Run ``rel11e``, commit 0580952
+------------------------------
+
+Started at 23:42:46 as one uninterrupted ``make signoff`` of a clean clone,
+followed by ``make handoff handoff-check``. Its stages up to global route
+repeat the trial of record sram-gate to the cell (75,954 synthesized cells,
+1,767 hold buffers, 76,680 cells after repair, 544,826 um of global route,
+setup -8.86 ps at global route). Its detailed route ended at 01:20 with
+21,031 / 2,899 / 2,314 / 67 / 7 / 7 / 0 violations. The ECO repair added
+150 cells (77,078 in all), took setup at SS from +4.2 to +8.1 ps and hold at
+FF from +0.2 to +8.0 ps, and cleared 9 slew violations (worst 322.8 ps, then
+304.0 ps). The first round of the ECO route routed 282 nets; the router
+left 2 new violations and the rule check 39 (all 39 repeated in the
+centred window), so 31 nets were freed with 37 obstructions. The run was
+still going when this was written.
