@@ -288,7 +288,9 @@ does about them:
        six rounds. On release 1.0's block the route passed in round 4 of 6
        (25, 3, 1, 0), as many rounds as before; on rel11b's block, where
        freeing both nets failed, the rounds went from 25 to 10 before the
-       last change (record eco-rules).
+       last change (record eco-rules). Open: release run rel11e failed in
+       round 6 of 6 (39, 11, 3, 2, 1, 1) on a pair whose held net the rule
+       never frees (record release-1.1).
      - Runs eco-keep10 and eco-keep, record eco-rules, record release-1.1
    * - V5
      - A new user's ``make signoff`` of 5a1c64d took 5 h 45 min on another

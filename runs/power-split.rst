@@ -109,3 +109,11 @@ registers, clock gates and leakage only.
 
 Not checked: the rebuild's sign-off beyond the power check, and its
 database against release 1.0's byte for byte.
+
+Release 1.1
+-----------
+
+No release run of 1.1 has reached the final stage. The split of the ECO-repaired
+databases of release runs rel11b (before the SRAM clock gates) and rel11e
+(with them), each taken through the final stage apart from its run, is in
+record release-1.1: 43.626 and 34.600 mW, the SRAMs 25.180 and 16.139 mW.

@@ -150,14 +150,98 @@ Run ``rel11e``, commit 0580952
 ------------------------------
 
 Started at 23:42:46 as one uninterrupted ``make signoff`` of a clean clone,
-followed by ``make handoff handoff-check``. Its stages up to global route
-repeat the trial of record sram-gate to the cell (75,954 synthesized cells,
-1,767 hold buffers, 76,680 cells after repair, 544,826 um of global route,
-setup -8.86 ps at global route). Its detailed route ended at 01:20 with
-21,031 / 2,899 / 2,314 / 67 / 7 / 7 / 0 violations. The ECO repair added
-150 cells (77,078 in all), took setup at SS from +4.2 to +8.1 ps and hold at
-FF from +0.2 to +8.0 ps, and cleared 9 slew violations (worst 322.8 ps, then
-304.0 ps). The first round of the ECO route routed 282 nets; the router
-left 2 new violations and the rule check 39 (all 39 repeated in the
-centred window), so 31 nets were freed with 37 obstructions. The run was
-still going when this was written.
+and ended with an error in the ECO route at 02:39:28, so the hand-off views
+were not built and no sign-off check ran. Times from the stage logs:
+
+============================ ========= =================================
+Stage                        Minutes   Result
+============================ ========= =================================
+synthesis                    4         75,954 standard cells
+floorplan to detailed place  6         die 192.240 x 120.150 um
+clock tree                   6         bank gates on leaves 0.8 to
+                                       14.4 um away, 1 clock pin buffered
+timing repair                7         76,680 cells, 1,767 hold buffers
+global route                 8         overflow 0, 544,826 um, setup
+                                       -8.86 ps at SS on its parasitics
+detailed route               63        21,031 / 2,899 / 2,314 / 67 / 7 /
+                                       7 / 0
+ECO repair                   5         150 cells, 77,078 in all
+ECO route                    78        failed in round 6 of 6
+============================ ========= =================================
+
+Its stages up to global route repeat the trial of record sram-gate to the
+cell. The ECO repair on the block's own extraction:
+
+=============================== ======= =========
+Slack, ps                       Before  Repaired
+=============================== ======= =========
+setup, SS (func)                +4.2    +8.1
+hold, SS (func)                 +17.6   +23.3
+hold, FF (func)                 +0.2    +8.0
+max slew violations             9       0
+worst slew                      322.8   304.0
+=============================== ======= =========
+
+It added 104 ``HB4xp67`` for hold and 46 buffers for slew and setup. The
+ECO route:
+
+===== ===== ======================= ================== ========== ==========
+Round Nets  Router's new violations Rule check (found, Nets freed Keepouts
+                                    repeated)                     after
+===== ===== ======================= ================== ========== ==========
+1     282   2                       39, 39             31         37
+2     31    7                       12, 11             14         44
+3     14    4                       3, 3               5          45
+4     5     2                       2, 2               4          45
+5     4     3                       1, 1               2          45
+6     2     1                       1                  --         --
+===== ===== ======================= ================== ========== ==========
+
+The stage's error::
+
+    the ECO route left 1 violations that the routed block did not have (first: Short M2
+    net:net6011 obstruction: ...); the rule check found 1 violations at nets routed in the
+    last round (first: {Corner Spacing} M2 net:net1365 net:net6010 ...)
+
+Two faults of the route's rule are seen here. First, ``net6010`` has its
+line end beside a line end of the held ``net1365`` at (146.98, 115.67) on M2.
+The obstruction on that marker gave ``net6010`` an end-of-line violation
+against the obstruction in rounds 3 and 5, which drops the obstruction, and
+without it the corner-spacing violation came back in rounds 4 and 6: only
+``net1365``, which the rule never frees, can move there. Second, the last
+round still builds the obstructions, and the router's short of ``net6011``
+against one of them counts as a new violation, though the obstruction is
+removed before the block is saved. A rule that frees the held net of a pair
+that comes back, and a last round that judges only the rule check after
+the obstructions are removed, would answer both; neither was written or
+run.
+
+Power of the 1.1 netlist
+------------------------
+
+As for ``rel11b``, the ECO repair's database of ``rel11e`` (its repaired
+cells placed, the 284 nets it touched unrouted and estimated) was taken
+through the final stage in a scratch folder and given to the sign-off's
+power check alone (``signoff run --only power``, 256 s, PASS 4 of 4,
+``power_mw=34.6``), then to ``make power-split``:
+
+============== ============= ============= ============= =======
+Group          Release 1.0   rel11b        rel11e        Change
+============== ============= ============= ============= =======
+clock tree     5.992         5.030         5.014         -0.978
+registers      5.124         5.000         5.001         -0.123
+combinational  8.384         7.535         7.564         -0.820
+SRAM           25.181        25.180        16.139        -9.042
+leakage        0.887         0.881         0.882         -0.005
+total          45.569        43.626        34.600        -10.969
+============== ============= ============= ============= =======
+
+Change is rel11e against release 1.0. The SRAM clock gates took 9.04 mW off
+the SRAMs, as the count of enabled edges predicted (record sram-gate); each
+lane's SRAM now draws 2.690 mW of which 1.5 mW is the specification's fixed
+figure. The estimate is 8.7 mW under the goal of 43.3 mW, on a database that
+is not a signed-off release.
+
+Not done: a release run that reaches sign-off, the hand-off views of 1.1,
+the sign-off's equivalence, ``rtl``, gate-level simulation, timing, IR and
+goals checks on the 1.1 netlist, and every figure that needs them.

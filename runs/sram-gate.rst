@@ -74,5 +74,11 @@ buffers more, most on SRAM inputs. The cells stay under the goal of 80,000.
 Setup at global route is 4.7 ps worse; release run rel11b gained 15.6 ps
 from global route to the ECO repair, on extracted wires.
 
-Power is measured on the release run, which is the first to reach the final
-stage with the gates.
+Release run rel11e, from a clean clone of commit 0580952, repeated this
+trial to the cell up to global route and failed later in its ECO route
+(record release-1.1). Its ECO-repaired database, taken through the final
+stage apart from the run, gave ``power_mw=34.6`` in the sign-off's power
+check, against 43.626 mW for rel11b's, which had no gates. ``make
+power-split`` puts the SRAMs at 16.139 mW against 25.180 mW (-9.04 mW, the
+count above predicted 9.0 mW), the clock tree at 5.014 mW against 5.030 mW
+with the six gates in it, and the other groups within 0.03 mW.
