@@ -11,6 +11,10 @@ release 1.0 (commit 01e9a1c, tag ``v1.0``, run ``release``, record
 database that the hand-off views are built from.
 
 Release 1.0 is signed off: ``signoff run`` gave SIGNOFF PASS in both modes.
+Release 1.1 is not signed off, so every figure here stays that of release
+1.0. On the ECO-repaired database of its last release run the workload
+power was 34.60 mW (record *Release 1.1 runs*), with the SRAMs behind clock
+gates; its drop was not analysed.
 The chip-level points that are not yet specified are listed under Open
 items at the end of this document.
 
