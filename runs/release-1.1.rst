@@ -150,8 +150,10 @@ Run ``rel11e``, commit 0580952
 ------------------------------
 
 Started at 23:42:46 as one uninterrupted ``make signoff`` of a clean clone,
-and ended with an error in the ECO route at 02:39:28, so the hand-off views
-were not built and no sign-off check ran. Times from the stage logs:
+and ended with an error in the ECO route at 02:39:28, so no sign-off check
+ran. The ``make handoff handoff-check`` that followed it began to build the
+failed ECO stage again, since the views depend on the final database, and
+was stopped by hand a minute later; no hand-off view was built. Times from the stage logs:
 
 ============================ ========= =================================
 Stage                        Minutes   Result
