@@ -290,7 +290,9 @@ does about them:
        freeing both nets failed, the rounds went from 25 to 10 before the
        last change (record eco-rules). Open: release run rel11e failed in
        round 6 of 6 (39, 11, 3, 2, 1, 1) on a pair whose held net the rule
-       never frees (record release-1.1).
+       never frees (record release-1.1). The route now frees such a pair
+       whole; on a copy of rel11e's block it passed in round 5 of 6 (run
+       eco-pairs), with no release run yet.
      - Runs eco-keep10 and eco-keep, record eco-rules, record release-1.1
    * - V5
      - A new user's ``make signoff`` of 5a1c64d took 5 h 45 min on another

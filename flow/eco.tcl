@@ -204,7 +204,11 @@ if {$failed} {
   foreach violation $routed_violations {
     dict set known $violation 1
   }
-  set new_violations [lmap violation $eco_violations {expr {[dict exists $known $violation] ? [continue] : $violation}}]
+  # A violation against a keepout alone is not in the block that is saved, where the
+  # obstruction is gone; the rule check after the round judges that place.
+  set new_violations [lmap violation $eco_violations {
+    expr {[dict exists $known $violation] || [lsearch -glob [lrange $violation 2 end] obstruction*] >= 0 ? [continue] : $violation}
+  }]
   puts "router violations: [llength $routed_violations] after detailed route, [llength $eco_violations] after ECO,\
     [llength $new_violations] new"
 
@@ -243,25 +247,54 @@ dict for {net entry} $held {
 # long net again that meets new held line ends all along its way: on release run rel11b's
 # block the rounds then found 25, 21, 14 and 12 violations. Freeing the routed net alone
 # without a keepout gave it the same wire again (25, then 24).
+#
+# A pair of nets that stands in a violation of an earlier round again is freed whole, the held
+# net too, without a keepout: in release run rel11e a routed net whose line end sits beside a
+# held net's on the next track met the keepout there in one round and the held net again once
+# the keepout was dropped, through the last round (pairs in reports/13_eco_pairs.txt).
+set pair_file $build/reports/13_eco_pairs.txt
+set earlier_pairs {}
+if {$::env(ECO_ROUND) > 1 && [file exists $pair_file]} {
+  set file [open $pair_file]
+  foreach line [split [string trim [read $file]] \n] {
+    dict set earlier_pairs $line 1
+  }
+  close $file
+} else {
+  file delete $pair_file
+}
 set check_violations {}
 set new_keepouts {}
+set repeated_pairs 0
 if {!$failed} {
   set routed_here {}
   foreach net $routed_nets {
     dict set routed_here $net 1
   }
+  set file [open $pair_file a]
   foreach violation [rule_check $routed_nets] {
     set nets [violation_nets $violation]
     if {[llength [lmap net $nets {expr {[dict exists $routed_here $net] ? $net : [continue]}}]]} {
       lappend check_violations $violation
+      set pair [lsort -unique [lmap net $nets {$net getName}]]
       if {!$last_round} {
-        lappend freed {*}[lmap net $nets {expr {[dict exists $routed_here $net] ? $net : [continue]}}]
-        lappend new_keepouts $violation
+        if {[llength $pair] > 1 && [dict exists $earlier_pairs $pair]} {
+          lappend freed {*}$nets
+          incr repeated_pairs
+        } else {
+          lappend freed {*}[lmap net $nets {expr {[dict exists $routed_here $net] ? $net : [continue]}}]
+          lappend new_keepouts $violation
+        }
+      }
+      if {[llength $pair] > 1} {
+        puts $file $pair
       }
     }
   }
+  close $file
   set freed [lsort -unique $freed]
-  puts "rule check: [llength $check_violations] violations name a net routed in this round"
+  puts "rule check: [llength $check_violations] violations name a net routed in this round,\
+    $repeated_pairs of them pairs of an earlier round"
 }
 
 proc violation_box {violation} {

@@ -309,6 +309,43 @@ held net again, and the second obstruction cleared it. The stage's report::
             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
     figures: wire_length_um=4.3048e+05
 
+Pairs that come back
+--------------------
+
+Release run rel11e failed in the last of its six ECO rounds (record
+release-1.1) on a pair whose held net the rule never freed, and on a short
+against an obstruction that is removed before the block is saved. The
+route now frees a pair of nets that stands in a violation of an earlier
+round again whole, the held net too, without a new keepout, and a router violation against an
+obstruction alone no longer counts as new, since the rule check after the
+round judges that place with the obstruction gone. Run ``eco-pairs`` is
+that route on a copy of rel11e's own ECO-repaired block (the release's
+``13_eco_repair.odb``), at 4 threads:
+
+===== ===== ======================= ====================== ==========
+Round Nets  Router's new violations Rule check (pairs of   Keepouts
+                                    an earlier round)      after
+===== ===== ======================= ====================== ==========
+1     282   2                       39 (0)                 37
+2     31    6                       11 (3)                 42
+3     16    0 (7 at obstructions)   3 (2)                  40
+4     5     0                       1 (0)                  41
+5     1     0                       0                      --
+===== ===== ======================= ====================== ==========
+
+The stage passed in round 5 of 6, one round to spare. Its report::
+
+    slack, ps                              before   repaired      after
+    func setup slow                           4.2        8.1        6.0
+    func hold slow                           17.6       23.3       23.6
+    func hold fast                            0.2        8.0        7.5
+    max slew violations                         9          0          0
+    worst slew, ps                          322.8      304.0      305.6
+
+Not run on it: the final stage, sign-off's routing check and every other
+check; nor this route on release 1.0's block. A release run with this
+route has not been made.
+
 Not checked
 -----------
 

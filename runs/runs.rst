@@ -53,6 +53,7 @@ eco-open       ECO route (30)      --         --       --       --       2,598 (
 eco-keep       ECO route (31)      --         --       --       --       10 (31)              --                  --         --
 eco-keep10     ECO route (32)      +7.8       0        +6.5     --       0 (32)               --                  4,745+168  84,298 (32)
 rel11e         ECO route (33)      +8.1       0        +8.0     0        1 (33)               --                  1,936      77,078 (33)
+eco-pairs      ECO route (34)      +6.0       0        +7.5     --       0 (34)               --                  --         77,078 (34)
 ============== =================== ========== ======== ======== ======== ==================== =================== ========== ===========
 
 (1) Synthesized netlist, no wires, no scan flops. (2) From the synthesis
@@ -123,7 +124,10 @@ stage passed, and the cells of release 1.0 (record eco-rules). (33) Fifth
 release run of 1.1 (commit 0580952): slack from the ECO repair on extracted
 parasitics, cells after it, and the rule check after round 6 of 6, where
 the stage failed; hold buffers of repair (1,767), global route (65) and the
-ECO (104) (record release-1.1).
+ECO (104) (record release-1.1). (34) The ECO route that also frees the held net of a
+pair that comes back, on a copy of rel11e's ECO-repaired block: slack on
+the stage's own extraction after the route, rule check after round 5 of 6,
+where the stage passed; no sign-off check (record eco-rules).
 
 Run ``dry`` is an unrouted copy of the global route of flow3, taken through
 fill, GDS and parts of the sign-off run while flow3 was being routed.
