@@ -162,27 +162,102 @@ module arm_stage #(
     .gated_clk  (clock_bus)
   );
 
+  logic signed [17:0] next_i0;
+  logic signed [17:0] next_q_full;
+  logic next_charging;
+
   always_ff @(posedge clock_bus) begin
     if (rst) begin
-      bus_i0 <= '0;
+      next_i0 <= '0;
       bus_s <= '0;
       bus_kc <= '0;
-      bus_q_full <= '0;
-      bus_charging <= 1'b0;
+      next_q_full <= '0;
+      next_charging <= 1'b0;
     end else if (strobe_now) begin
-      bus_i0 <= entry_i0[0];
+      next_i0 <= entry_i0[0];
       bus_s <= entry_s[0];
       bus_kc <= entry_kc[0];
-      bus_q_full <= entry_q_full[0];
-      bus_charging <= entry_charging[0];
+      next_q_full <= entry_q_full[0];
+      next_charging <= entry_charging[0];
     end else begin
-      bus_i0 <= entry_i0[bus_select];
+      next_i0 <= entry_i0[bus_select];
       bus_s <= entry_s[bus_select];
       bus_kc <= entry_kc[bus_select];
-      bus_q_full <= entry_q_full[bus_select];
-      bus_charging <= entry_charging[bus_select];
+      next_q_full <= entry_q_full[bus_select];
+      next_charging <= entry_charging[bus_select];
     end
   end
+
+  // late arm values
+  // The lanes load i0 and the case-select values a few cycles after s and kC, and a strobe can reload the bus
+  // in between. So the entry that an arm's first word finds on the bus is carried along with that word.
+  logic [4:1] first_pass;
+  logic [1:0][17:0] late_i0;
+  logic [4:0][17:0] late_q_full;
+  logic [4:0] late_charging;
+  logic clock_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_pass <= '0;
+    end else begin
+      first_pass <= {first_pass[3:1], take & first};
+    end
+  end
+
+  clock_gate u_gate_taken (
+    .clk        (clk),
+    .enable     ((take & first) | rst),
+    .test_enable(scan_en),
+    .gated_clk  (clock_taken)
+  );
+
+  always_ff @(posedge clock_taken) begin
+    if (rst) begin
+      late_i0[0] <= '0;
+      late_q_full[0] <= '0;
+      late_charging[0] <= 1'b0;
+    end else begin
+      late_i0[0] <= next_i0;
+      late_q_full[0] <= next_q_full;
+      late_charging[0] <= next_charging;
+    end
+  end
+
+  for (genvar stage = 1; stage <= 4; stage++) begin : g_late
+    logic clock_late;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (first_pass[stage] | rst),
+      .test_enable(scan_en),
+      .gated_clk  (clock_late)
+    );
+
+    always_ff @(posedge clock_late) begin
+      if (rst) begin
+        late_q_full[stage] <= '0;
+        late_charging[stage] <= 1'b0;
+      end else begin
+        late_q_full[stage] <= late_q_full[stage-1];
+        late_charging[stage] <= late_charging[stage-1];
+      end
+    end
+
+    if (stage == 1) begin : g_i0
+      always_ff @(posedge clock_late) begin
+        if (rst) begin
+          late_i0[1] <= '0;
+        end else begin
+          late_i0[1] <= late_i0[0];
+        end
+      end
+    end
+  end
+
+  assign bus_i0 = late_i0[1];
+  assign bus_q_full = late_q_full[4];
+  assign bus_charging = late_charging[4];
 
   // terminal voltages at the port
   logic [23:0] port_vterm;

@@ -415,7 +415,7 @@ module lane #(
   logic [1:0] code_7;
   logic [6:0] address_7;
   logic even_7;
-  logic zero_7;
+  logic register_7;
   logic forward_7;
   logic hit_7;
   logic [23:0] held_7;
@@ -430,7 +430,7 @@ module lane #(
     code_7 <= code_6;
     address_7 <= address_6;
     even_7 <= even_6;
-    zero_7 <= address_6 == 7'd0;
+    register_7 <= address_6[6:1] == 6'd0;
     forward_7 <= even_6 & forward_next;
     hit_7 <= hit_next;
     held_7 <= held_next;
@@ -446,8 +446,7 @@ module lane #(
   logic [6:0] lone_address;
   logic [55:0] lone_data;
   logic lone_hit;
-  logic lone_forward;
-  logic [51:0] word_zero;
+  logic [1:0][47:0] word_register;
 
   // capacitor update
   logic [23:0] vc;
@@ -511,7 +510,7 @@ module lane #(
   always_ff @(posedge clock_pair) begin
     low_hold <= {state, vc_new};
     low_address <= address_7;
-    high_read <= zero_7 ? word_zero[51:24] : pair_high_7;
+    high_read <= register_7 ? {4'b0000, word_register[address_7[0]][47:24]} : pair_high_7;
   end
 
   // pair complete, or an even word left alone by a cut step
@@ -537,13 +536,18 @@ module lane #(
 
   // The port has no free slot while a step streams at full rate, so a lone word waits here for a free write
   // phase. An even word of the next step that reads the same bank word meanwhile takes its voltage from here.
+  // Words 0 and 1 are held in registers, so an entry is made for words from 2 up only. Their pair writes leave
+  // the port free, so the entry is written or taken by a hit before the next cut can make another.
+  logic lone_create;
   logic lone_blocked;
   logic lone_issue;
   logic clock_lone;
 
+  assign lone_create = lone_capture & low_address[6:1] != 6'd0;
+
   clock_gate u_gate_lone (
     .clk        (clk),
-    .enable     (lone_capture | rst),
+    .enable     (lone_create | rst),
     .test_enable(scan_en),
     .gated_clk  (clock_lone)
   );
@@ -555,9 +559,6 @@ module lane #(
 
   assign lone_hit = even_at_update & hit_7;
 
-  // a word that follows its own lone word at once (a step of one word) takes the result as it is captured
-  assign lone_forward = lone_capture & forward_7;
-
   // no lone write between the read of a matching even word and its update
   assign lone_blocked = (valid[3] & even_3 & address_3 == lone_address)
                       | (valid[4] & even_4 & address_4 == lone_address)
@@ -568,8 +569,8 @@ module lane #(
   logic lone_valid_next;
   logic [6:0] lone_address_next;
 
-  assign lone_valid_next = lone_capture ? !lone_forward : (lone_valid & !lone_issue & !lone_hit);
-  assign lone_address_next = lone_capture ? low_address : lone_address;
+  assign lone_valid_next = lone_create | (lone_valid & !lone_issue & !lone_hit);
+  assign lone_address_next = lone_create ? low_address : lone_address;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -583,21 +584,25 @@ module lane #(
   assign forward_next = even_waiting_next & (address_6 == low_address_next);
   assign hit_next = lone_valid_next & (address_6 == lone_address_next);
 
+  logic register_update;
   logic [23:0] lone_low_next;
-  logic [23:0] zero_low_next;
+  logic [23:0] register_low_next;
   logic [23:0] high_next;
 
-  assign lone_low_next = lone_capture ? low_hold[23:0] : lone_data[23:0];
-  assign zero_low_next = (pair_write & low_address == 7'd0) ? low_hold[23:0] : word_zero[23:0];
-  assign high_next = even_at_update ? (zero_7 ? word_zero[47:24] : pair_high_7[23:0]) : high_read[23:0];
+  assign register_update = (pair_write | lone_capture) & low_address[6:1] == 6'd0;
+  assign lone_low_next = lone_create ? low_hold[23:0] : lone_data[23:0];
+  assign register_low_next = (register_update & low_address[0] == address_6[0]) ? low_hold[23:0]
+                           : word_register[address_6[0]][23:0];
+  assign high_next = even_at_update ? (register_7 ? word_register[address_7[0]][47:24] : pair_high_7[23:0])
+                                    : high_read[23:0];
 
   always_comb begin
     if (!even_6) begin
       held_next = high_next;
     end else if (hit_next) begin
       held_next = lone_low_next;
-    end else if (address_6 == 7'd0) begin
-      held_next = zero_low_next;
+    end else if (address_6[6:1] == 6'd0) begin
+      held_next = register_low_next;
     end else begin
       held_next = read_data[23:0];
     end
@@ -612,14 +617,17 @@ module lane #(
   logic [6:0] write_address;
 
   assign next_read = phase;
-  assign read_request = (valid[3] & even_3 & address_3 != 7'd0) | (valid[4] & even_4 & address_4 != 7'd0);
+  logic bank_pair;
+
+  assign bank_pair = pair_write & low_address[6:1] != 6'd0;
+  assign read_request = (valid[3] & even_3 & address_3[6:1] != 6'd0) | (valid[4] & even_4 & address_4[6:1] != 6'd0);
   assign read_address = (valid[4] & even_4) ? address_4 : address_3;
-  assign write_request = pair_write | write_waiting;
+  assign write_request = bank_pair | write_waiting;
   assign lone_issue = lone_valid & !next_read & !write_request & !lone_blocked & !clear;
 
   clock_gate u_gate_write (
     .clk        (clk),
-    .enable     (pair_write | lone_issue | clear | rst),
+    .enable     (bank_pair | lone_issue | clear | rst),
     .test_enable(scan_en),
     .gated_clk  (clock_write)
   );
@@ -627,7 +635,7 @@ module lane #(
   always_ff @(posedge clock_write) begin
     if (clear) begin
       write_data <= 56'd0;
-    end else if (pair_write) begin
+    end else if (bank_pair) begin
       write_data <= {state, vc_new, low_hold};
     end else begin
       write_data <= lone_data;
@@ -635,22 +643,27 @@ module lane #(
     write_address <= low_address;
   end
 
-  // Bank word 0 is also kept here. The first word of a step can follow a lone even word directly, and the two
-  // even reads would then need one read phase.
-  logic clock_zero;
+  // Bank words 0 and 1 are kept here and never go to the SRAM. A step's first word can follow a lone even word
+  // directly, and a word of bank word 1 can be read before the pair write of the step before reaches the SRAM.
+  for (genvar index = 0; index < 2; index++) begin : g_register
+    logic clock_register;
 
-  clock_gate u_gate_zero (
-    .clk        (clk),
-    .enable     ((pair_write & low_address == 7'd0) | clear | rst),
-    .test_enable(scan_en),
-    .gated_clk  (clock_zero)
-  );
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((register_update & low_address[0] == 1'(index)) | clear),
+      .test_enable(scan_en),
+      .gated_clk  (clock_register)
+    );
 
-  always_ff @(posedge clock_zero) begin
-    if (clear) begin
-      word_zero <= 52'd0;
-    end else begin
-      word_zero <= {state, vc_new, low_hold[23:0]};
+    always_ff @(posedge clock_register) begin
+      if (clear) begin
+        word_register[index] <= 48'd0;
+      end else begin
+        word_register[index][23:0] <= low_hold[23:0];
+        if (pair_write) begin
+          word_register[index][47:24] <= vc_new;
+        end
+      end
     end
   end
 
@@ -658,7 +671,7 @@ module lane #(
     if (rst) begin
       write_waiting <= 1'b0;
     end else begin
-      write_waiting <= pair_write & next_read & !clear;
+      write_waiting <= bank_pair & next_read & !clear;
     end
   end
 
@@ -683,7 +696,7 @@ module lane #(
       bank_address <= clear_addr;
     end else if (next_read) begin
       bank_address <= read_address;
-    end else if (pair_write) begin
+    end else if (bank_pair) begin
       bank_address <= low_address;
     end else if (write_waiting) begin
       bank_address <= write_address;
