@@ -99,8 +99,9 @@ With the core ready, ``reg_ack`` and ``reg_rdata`` are registered three
 ``cfg_clk`` edges after the edge that takes the request. In the core the
 synchronized request is seen at the second ``clk`` edge, the access is made at
 the third and the acknowledge level rises at the fourth. With a host that
-answers at once a full transfer takes eight ``cfg_clk`` cycles. The
-acknowledge is held off while the core is in reset or clearing its state
+answers at once a full transfer takes seven ``cfg_clk`` cycles, from the edge
+that takes one request to the edge that takes the next, at any phase of the
+two clocks. The acknowledge is held off while the core is in reset or clearing its state
 banks. Bits 31:18 of a scale write are dropped and read zero.
 
 Registers
@@ -121,21 +122,24 @@ Address     Name          Access Reset        Content
 Here k is the arm number 0 to 5, so the scales occupy addresses 0x000 to
 0x016. Formats and binary points of the scales are in the mmcs block specification, section Number formats.
 
-``STATUS`` bits:
+``STATUS`` bits are listed below. In the column Held from, ``E`` is the
+``clk`` edge that registers at intake the event word that sets the bit, and
+``A`` the edge that registers the arm's ``ns_arm_valid``.
 
-==== ============== ======= =================================================
-Bit  Name           Access  Set when
-==== ============== ======= =================================================
-0    ``STEP_EARLY`` W1C     a step strobe came before word 192
-1    ``STEP_LATE``  W1C     a valid word was dropped for lack of a strobe
-2    ``ORDER``      W1C     an event had ``t_a > t_b``
-3    ``VC_SAT``     W1C     a capacitor voltage saturated
-4    ``ARM_SAT``    W1C     ``di`` or ``i_next`` saturated
+==== ============== ======= ============================================= =========
+Bit  Name           Access  Set when                                      Held from
+==== ============== ======= ============================================= =========
+0    ``STEP_EARLY`` W1C     a step strobe came before word 192            ``E + 1``
+1    ``STEP_LATE``  W1C     a valid word was dropped for lack of a strobe ``E + 1``
+2    ``ORDER``      W1C     a word of code 01 or 10 had ``t_a > t_b``     ``E + 2``
+3    ``VC_SAT``     W1C     a capacitor voltage saturated                 ``E + 9``
+4    ``ARM_SAT``    W1C     ``di`` or ``i_next`` saturated                ``A + 1``
 8    ``READY``      R       the bank clear after core reset has ended
-==== ============== ======= =================================================
+==== ============== ======= ============================================= =========
 
-Writing one to a sticky bit clears it. If the same cycle also sets the bit,
-the set wins.
+A value counts as saturated only when the clamp changes it, so a result
+exactly at a bound sets no bit. Writing one to a sticky bit clears it. If the
+same cycle also sets the bit, the set wins.
 
 Meeting requests
 ----------------
