@@ -201,7 +201,9 @@ copied into the active set, and all arms of that step use the active set. A
 terminal-voltage word registered at the port in an earlier cycle than the step
 strobe word belongs to that step. One registered in the same cycle as the
 strobe or later belongs to the following step. Arm numbers 6 and 7 are
-ignored. The pending and active sets reset to zero on core reset.
+ignored. The pending and active sets reset to zero on core reset, and the
+pending set takes every word registered from edge 2 after the release
+(section Clocks and resets), during the bank clear too.
 
 With no bubbles, arm 5's outputs leave at cycle 213 of a step, so the solver
 has the rest of that step (37 cycles) plus any idle time before the next
@@ -338,15 +340,19 @@ either domain see it. The two may overlap in any way.
 After ``rst_n`` is released the core clears all 128 words of every state bank,
 writing on every cycle with the phase suspended, which takes 128 cycles.
 Intake and the register acknowledge are held off until the clear ends. Edge 0
-is the first ``clk`` edge at which the second synchronizer stage sees ``rst_n``
-high. The core leaves reset at edge 1, the lanes register clear addresses 0 to
+is the first ``clk`` edge after ``rst_n`` rises, at which the first
+synchronizer stage takes the high level. The core leaves reset at edge 1, the
+lanes register clear addresses 0 to
 127 at edges 2 to 129, and the block is ready from edge 129: the first event
 word or register access can be taken at edge 130. Status bit ``READY`` then
 reads one. Words presented before that are ignored, counted nowhere and set no
 status bit.
 
-Because the assertion of a reset is synchronized too, a reset takes effect two
-edges of its domain's clock after the pin falls. A register access that the
+Because the assertion of a reset is synchronized too, a reset acts at the
+third edge of each clock after the pin falls. At the first two edges the block
+registers as usual, the outputs (``vi_vcap``, ``ns_arm_*``, ``reg_ack``,
+``reg_rdata``) included, and the outputs that the reset clears take their reset
+values at the third. A register access that the
 core completed before that can still raise ``reg_ack`` up to two ``cfg_clk``
 cycles after ``rst_n`` or ``cfg_rst_n`` falls, with correct read data, and
 ``reg_ack`` then falls with the reset. A transfer whose acknowledge a reset
@@ -359,25 +365,27 @@ interrupted.
 Error cases
 -----------
 
-=============================== ================================================
-Case                            Behaviour
-=============================== ================================================
-bubble                          no effect, the word order is kept
-step strobe early               a word with ``vi_step`` when the previous step
-                                has fewer than 192 words restarts the step at
-                                word 0 and sets ``STEP_EARLY``. The cut arm
-                                never closes and its table entry is kept. Its
-                                words already taken are processed and written
-                                back with the values the lanes loaded.
-step strobe missing or late     a valid word without ``vi_step`` after word 191,
-                                or before the first strobe after reset, is
-                                dropped and sets ``STEP_LATE``
-more than 192 words             as a missing strobe
-fewer than 192 words            as an early strobe, at the next strobe
-``t_a > t_b``                   timestamps exchanged, sets ``ORDER``
-``Vc_new`` saturated            written saturated, sets ``VC_SAT``
-``i_next`` or ``di`` saturated  sent saturated, sets ``ARM_SAT``
-=============================== ================================================
+========================================= ================================================
+Case                                      Behaviour
+========================================= ================================================
+bubble                                    no effect, the word order is kept
+step strobe early                         a word with ``vi_step`` when the previous step
+                                          has fewer than 192 words restarts the step at
+                                          word 0 and sets ``STEP_EARLY``. The cut arm
+                                          never closes and its table entry is kept. Its
+                                          words already taken are processed and written
+                                          back with the values the lanes loaded. The
+                                          first strobe after a core reset is not early
+                                          and sets no ``STEP_EARLY``.
+step strobe missing or late               a valid word without ``vi_step`` after word 191,
+                                          or before the first strobe after reset, is
+                                          dropped and sets ``STEP_LATE`` and no other bit
+more than 192 words                       as a missing strobe
+fewer than 192 words                      as an early strobe, at the next strobe
+a word of code 01 or 10 had ``t_a > t_b`` timestamps exchanged, sets ``ORDER``
+``Vc_new`` saturated                      written saturated, sets ``VC_SAT``
+``i_next`` or ``di`` saturated            sent saturated, sets ``ARM_SAT``
+========================================= ================================================
 
 The status bits are sticky and cleared by writing one (mmcs interface
 specification, Registers).
