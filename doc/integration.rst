@@ -13,8 +13,8 @@ database that the hand-off views are built from.
 Release 1.0 is signed off: ``signoff run`` gave SIGNOFF PASS in both modes.
 Release 1.1 is not signed off, so every figure here stays that of release
 1.0. On the ECO-repaired database of its last release run the workload
-power was 34.60 mW (record *Release 1.1 runs*), with the SRAMs behind clock
-gates; its drop was not analysed.
+power estimate was 34.60 mW (record *Release 1.1 runs*), with the SRAMs
+behind clock gates; its drop was not analysed.
 The chip-level points that are not yet specified are listed under Open
 items at the end of this document.
 
@@ -64,8 +64,10 @@ yet specified.
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the ``cfg_clk`` side of the
 register port. Both are active low and asynchronous at the pins. Each passes,
 assertion as well as release, through a two-flop synchronizer in its own
-domain and is synchronized into the other domain too, so a reset takes effect
-two edges of its domain's clock after the pin falls. The chip must obey the
+domain and is synchronized into the other domain too, so a reset acts at the
+third edge of each clock after the pin falls. The outputs are registered as
+usual at the first two edges, and those that the reset clears take their reset
+values at the third. The chip must obey the
 following rules, which are taken from the mmcs block specification, section
 Clocks and resets.
 
@@ -73,8 +75,9 @@ Clocks and resets.
   ``cfg_clk`` cycles) with both clocks running. The two resets may overlap in
   any way.
 * After ``rst_n`` is released the core clears its six state banks. Counting
-  from edge 0, the first ``clk`` edge at which the second synchronizer stage
-  sees ``rst_n`` high, the block is ready at edge 129 and takes its first event
+  from edge 0, the first ``clk`` edge after ``rst_n`` rises, at which the
+  first synchronizer stage takes the high level, the block is ready at edge
+  129 and takes its first event
   word or register access at edge 130. Status bit ``READY`` then reads one.
 * Event words presented before that are ignored. A register request is held
   without an acknowledge until the clear ends.
@@ -177,8 +180,8 @@ VSS                18.2 mV, 2.60%    21 mV, 3%         rail beside the
 ================== ================= ================= ===================
 
 The drop was computed by ``signoff run`` on release 1.0 at the TT workload
-power of 45.57 mW; flow8 gave the same drop on both rails (record *Power grid
-and static IR drop*). The drop in the chip's own
+power estimate of 45.57 mW; flow8 gave the same drop on both rails (record
+*Power grid and static IR drop*). The drop in the chip's own
 grid, bumps and package comes on top of these figures, since the drops of the
 levels add. The split of the 3% limit between the block and the chip is not
 yet specified. If the 3% has to cover both levels together, the chip's part
@@ -192,9 +195,12 @@ SRAM model
 The six state banks are ``fakeram7_128x64`` macros of the kit, and the kit
 provides only abstract views of them. Their timing is a typical-only model.
 Sign-off reads it at every corner with twice the OCV derate (0.90 early, 1.10
-late), so every path through a macro is an estimate. The kit has no SRAM
-power data either, so sign-off counts each macro at the specification's 1.5
-mW, and the SRAM share of the power and of the drop is an estimate too. The
+late), so every path through a macro is an estimate. The kit's model has no
+power data beyond a clock-pin energy of 1.345 pJ on every rising and falling
+edge. Sign-off counts that energy (16.18 mW of release 1.0's 45.57 mW for the
+six macros) and the specification's 1.5 mW a macro on top, about 4.2 mW a
+macro in all. The block's workload power of each release, the saving of the
+SRAM clock gates and the SRAM share of the drop are therefore estimates. The
 kit ships no layout for the macro, so the SRAM cell in the GDS is empty. How
 the chip fills it is not yet specified.
 
