@@ -101,8 +101,8 @@ synchronized request is seen at the second ``clk`` edge, the access is made at
 the third and the acknowledge level rises at the fourth. With a host that
 answers at once a full transfer takes seven ``cfg_clk`` cycles, from the edge
 that takes one request to the edge that takes the next, at any phase of the
-two clocks. The acknowledge is held off while the core is in reset or clearing its state
-banks. Bits 31:18 of a scale write are dropped and read zero.
+two clocks. The acknowledge is held off while the core is in reset or clearing
+its state banks. Bits 31:18 of a scale write are dropped and read zero.
 
 Registers
 ~~~~~~~~~
@@ -167,7 +167,7 @@ register access and ``cfg_rst_n``                   the cfg_clk side drops the r
 status bit set and cleared in one cycle             the set wins
 SRAM read and write of one lane                     never in one cycle, by the phase
 bank clear and intake                               intake is held off until the clear ends,
-                                                    words meanwhile are ignored
+                                                    event words meanwhile are ignored
 =================================================== =========================================
 
 Scan

@@ -28,7 +28,8 @@ Arms                           6
 Submodules per arm             192              32 x ``L``
 Words per step                 192              ``L`` submodules per word
 Idle cycles per step           58               250 - 192, pipelines drain here
-State bank words used          96 of 128        two submodules per 64-bit word
+State bank words used          94 of 128        two submodules per 64-bit word,
+                                                words 0 and 1 in registers
 Arm latency                    22 cycles        limit 23, one cycle spare
 Reset to ready                 129 cycles       1 (synchronizer) + 128 (clear)
 ============================== ================ ==================================
@@ -262,7 +263,11 @@ stage that uses the value. ``s`` and ``kC`` are loaded at the end of cycle 1
 for the multipliers of cycle 2, ``i0`` at the end of cycle 3 for its addition
 in cycle 4, and ``q_full`` and ``charging`` at the end of cycle 6 for case
 select in cycle 7. The bus carries the table entry of the next arm to be
-loaded. It moves from arm k+1 to arm k+2 at the end of cycle 8 of the first
+loaded. The arm stage copies ``i0``, ``q_full`` and ``charging`` of that entry
+at the end of cycle 1 of the arm's first word, together with the lanes' load
+of ``s`` and ``kC``, and moves the copy along a register a cycle until the
+lanes load it. An arm's words therefore use one entry even when a strobe
+reloads the bus before the later loads. It moves from arm k+1 to arm k+2 at the end of cycle 8 of the first
 word of arm k+1, after the last load, and after arm 5 it holds arm 0 of the
 next step through the idle gap. A strobe word makes the bus load arm 0 at the
 edge that registers it. The bus register has its own enable, apart from the
@@ -290,12 +295,27 @@ Bits   State
 31:28  zero
 ====== ==============================================
 
+Bank words 0 and 1 are held in registers in each lane instead, with the
+voltages only, and the SRAM's words 0 and 1 keep the zeros of the bank clear.
+
 The port alternates on a free-running phase, reads on even cycles and writes
 on odd cycles. An even event word reads its bank word at the next read phase,
 and both halves are written back together once the odd event's ``Vc_new`` is
 known. A read waits at most one cycle for its phase and a write at most one,
 so bubbles never make the two collide. Address, write enable and chip enable
 are registered in each lane beside its SRAM.
+
+The write of a pair reaches the SRAM at most two cycles after the odd word's
+update, and the next step's even word of the same bank word ``j`` follows the
+odd word by at least ``2j + 1`` words, so from ``j = 2`` up its read comes
+after the write. Words 0 and 1 are nearer, which is why they are held in
+registers. A step cut after an odd number of words leaves an even word without
+its partner. Its bank word is written back with the stored odd half at the
+first free write phase, from an entry in the lane. An even word that reads the
+same bank word before that takes its voltage from the entry, which the word's
+own update then replaces. The pair writes of words 0 and 1 leave the port
+free, so the entry is written, or replaced by such an update, before a later
+cut can leave another lone word.
 
 Clocks and resets
 -----------------
@@ -342,18 +362,17 @@ writing on every cycle with the phase suspended, which takes 128 cycles.
 Intake and the register acknowledge are held off until the clear ends. Edge 0
 is the first ``clk`` edge after ``rst_n`` rises, at which the first
 synchronizer stage takes the high level. The core leaves reset at edge 1, the
-lanes register clear addresses 0 to
-127 at edges 2 to 129, and the block is ready from edge 129: the first event
-word or register access can be taken at edge 130. Status bit ``READY`` then
-reads one. Words presented before that are ignored, counted nowhere and set no
-status bit.
+lanes register clear addresses 0 to 127 at edges 2 to 129, and the block is
+ready from edge 129: the first event word or register access can be taken at
+edge 130. Status bit ``READY`` then reads one. Event words presented before
+that are ignored, counted nowhere and set no status bit.
 
 Because the assertion of a reset is synchronized too, a reset acts at the
 third edge of each clock after the pin falls. At the first two edges the block
 registers as usual, the outputs (``vi_vcap``, ``ns_arm_*``, ``reg_ack``,
 ``reg_rdata``) included, and the outputs that the reset clears take their reset
-values at the third. A register access that the
-core completed before that can still raise ``reg_ack`` up to two ``cfg_clk``
+values at the third. A register access that the core completed before that
+can still raise ``reg_ack`` up to two ``cfg_clk``
 cycles after ``rst_n`` or ``cfg_rst_n`` falls, with correct read data, and
 ``reg_ack`` then falls with the reset. A transfer whose acknowledge a reset
 cancels is taken again, and carried out again, if the host still holds
@@ -373,10 +392,10 @@ step strobe early                         a word with ``vi_step`` when the previ
                                           has fewer than 192 words restarts the step at
                                           word 0 and sets ``STEP_EARLY``. The cut arm
                                           never closes and its table entry is kept. Its
-                                          words already taken are processed and written
-                                          back with the values the lanes loaded. The
-                                          first strobe after a core reset is not early
-                                          and sets no ``STEP_EARLY``.
+                                          words already taken are processed with their
+                                          own arm's values and written back. The first
+                                          strobe after a core reset is not early and
+                                          sets no ``STEP_EARLY``.
 step strobe missing or late               a valid word without ``vi_step`` after word 191,
                                           or before the first strobe after reset, is
                                           dropped and sets ``STEP_LATE`` and no other bit
@@ -390,22 +409,9 @@ a word of code 01 or 10 had ``t_a > t_b`` timestamps exchanged, sets ``ORDER``
 The status bits are sticky and cleared by writing one (mmcs interface
 specification, Registers).
 
-A step cut after an odd number of words leaves an even word without its
-partner. Its bank word is written back with the stored odd half, at the first
-free write phase. The cases below are outside the exact behaviour of the
-block. They only arise after an early strobe, and only the submodules named
-are affected.
-
-* An early strobe less than 8 words after the first word of the cut arm can
-  give the cut arm's remaining words the values of arm 0. The cut arm never
-  closes.
-* An early strobe less than 25 cycles after arm 0's last word registered
-  starts the new step's arm 0 on the table entry from before that close.
-* A step of exactly 4 or 5 words followed at once by the next strobe can give
-  the next step's submodules 2 and 3 of each lane their voltages from before
-  the short step.
-* Two cuts after an odd word count in a row with no bubble, the second shorter
-  than the first, can lose the first cut's lone write-back.
+One case is outside the exact behaviour of the block. An early strobe less
+than 25 cycles after arm 0's last word registered starts the new step's arm 0
+on the table entry from before that close.
 
 Floorplan
 ---------
