@@ -214,8 +214,8 @@ after that.
 Pipeline and latency
 --------------------
 
-Cycle 0 is the cycle in which the intake register holds the arm's last event
-word. The latency table gives the cycle at whose end each stage's result is
+Cycle 0 is the cycle that ends at the edge at which the intake register takes
+the arm's last event word. The latency table gives the cycle at whose end each stage's result is
 registered.
 
 ======================================================== ====== ============
@@ -258,21 +258,26 @@ Next-arm bus
 ~~~~~~~~~~~~
 
 Each lane keeps its own copy of the values of the arm it is processing and
-loads it from the next-arm bus when the first word of an arm reaches the
-stage that uses the value. ``s`` and ``kC`` are loaded at the end of cycle 1
-for the multipliers of cycle 2, ``i0`` at the end of cycle 3 for its addition
-in cycle 4, and ``q_full`` and ``charging`` at the end of cycle 6 for case
-select in cycle 7. The bus carries the table entry of the next arm to be
-loaded. The arm stage copies ``i0``, ``q_full`` and ``charging`` of that entry
-at the end of cycle 1 of the arm's first word, together with the lanes' load
-of ``s`` and ``kC``, and moves the copy along a register a cycle until the
-lanes load it. An arm's words therefore use one entry even when a strobe
-reloads the bus before the later loads. It moves from arm k+1 to arm k+2 at the end of cycle 8 of the first
-word of arm k+1, after the last load, and after arm 5 it holds arm 0 of the
-next step through the idle gap. A strobe word makes the bus load arm 0 at the
-edge that registers it. The bus register has its own enable, apart from the
-arm stage's clock gate, and reloads the entry it shows when that entry is
-written.
+loads it when the first word of an arm reaches the stage that uses the value.
+``s`` and ``kC`` are loaded at the end of cycle 1 for the multipliers of
+cycle 2, ``i0`` at the end of cycle 3 for its addition in cycle 4, and
+``q_full`` and ``charging`` at the end of cycle 6 for case select in cycle 7.
+
+The next-arm bus carries the table entry of the next arm to be loaded, and
+the lanes take ``s`` and ``kC`` from it. At the same edge the arm stage copies
+the entry's ``i0``, ``q_full`` and ``charging`` into registers that move one
+place a cycle along with the first word, and the lanes take the later values
+from there. An arm's words therefore use one entry even when a strobe reloads
+the bus before their later loads. The bus and these registers have enables of
+their own and are clocked whenever they load.
+
+The bus moves from arm k+1 to arm k+2 at the end of cycle 8 of the first word
+of arm k+1, and after arm 5 it holds arm 0 of the next step through the idle
+gap. A strobe word makes the bus load arm 0 at the edge that registers it, and
+cancels the moves still due for the first words of the cut step. A table write
+to the arm that the bus shows reloads the bus at the next edge, unless that
+arm's first word has been taken by then. At one edge a strobe comes before a
+move, and a move before a reload.
 
 The arm table entry of a closing arm is written at the end of cycle 24, from
 the snapshot taken after the edge that registers ``ns_arm_valid``. The terminal
@@ -305,17 +310,22 @@ known. A read waits at most one cycle for its phase and a write at most one,
 so bubbles never make the two collide. Address, write enable and chip enable
 are registered in each lane beside its SRAM.
 
-The write of a pair reaches the SRAM at most two cycles after the odd word's
-update, and the next step's even word of the same bank word ``j`` follows the
-odd word by at least ``2j + 1`` words, so from ``j = 2`` up its read comes
-after the write. Words 0 and 1 are nearer, which is why they are held in
-registers. A step cut after an odd number of words leaves an even word without
-its partner. Its bank word is written back with the stored odd half at the
-first free write phase, from an entry in the lane. An even word that reads the
-same bank word before that takes its voltage from the entry, which the word's
-own update then replaces. The pair writes of words 0 and 1 leave the port
-free, so the entry is written, or replaced by such an update, before a later
-cut can leave another lone word.
+An even word's read reaches the SRAM at the end of its cycle 5, or of cycle 6
+when cycle 5 is a write phase. A pair's write reaches it at the end of cycle 9
+or 10 of the odd word, whose update ends cycle 8. The next step's even word of
+bank word ``j`` follows that odd word by at least ``2j + 1`` words, so from
+``j = 2`` up its read comes after the write. Words 0 and 1 are nearer, and
+their registers are written at the end of each update's cycle 8.
+
+A step cut after an odd number of words leaves an even word without its
+partner. The lane finds it when the next step's first word reaches its update,
+moves it to an entry of its own, and writes its bank word back with the stored
+odd half at the first free write phase. An even word of the same bank word
+whose read comes before that write takes its voltage from the entry instead,
+and its own update then replaces the entry. A lone word of bank word 0 or 1
+goes to its register. The pair write of the next step's words 0 and 1 leaves
+the port free, so the entry is written or replaced before a later cut leaves
+another lone word.
 
 Clocks and resets
 -----------------
