@@ -12,6 +12,14 @@
   longint arm_sum [ARMS];
   longint ready_edge = 64'h7fff_ffff_ffff_ffff;
 
+  // arm values as the lanes loaded them for the step, and the entry each arm held before its last close
+  arm_entry_t arm_loaded [ARMS];
+  arm_entry_t arm_before_close [ARMS];
+  longint close_word_edge [ARMS];
+  bit close_pending [ARMS];
+  localparam int CLOSE_MIX_FIRST = 19;
+  localparam int CLOSE_SETTLED = 25;
+
   typedef struct {
     longint at_edge;
     logic [VCAP_BITS-1:0] value;
@@ -66,6 +74,10 @@
       vterm_pending[k] = 0;
       vterm_active[k] = 0;
       arm_sum[k] = 0;
+      arm_loaded[k] = arm_table[k];
+      arm_before_close[k] = arm_table[k];
+      close_word_edge[k] = -1000;
+      close_pending[k] = 1'b0;
     end
     for (int l = 0; l < LANES; l++)
       for (int n = 0; n < STEP_WORDS; n++)
@@ -156,6 +168,20 @@
     end
   endfunction
 
+  // The lanes load an arm's values once, at its first word. An early strobe less than 25 cycles after arm 0's
+  // last word starts the new step's arm 0 on the entry from before that close. From 19 cycles on, the entry
+  // written in cycle 24 can reach the q_full load 6 cycles after the strobe, so no test starts arm 0 there.
+  function automatic arm_entry_t entry_for_arm(int arm, longint at_edge);
+    longint since;
+    since = at_edge - close_word_edge[arm];
+    if (since >= CLOSE_SETTLED)
+      return arm_table[arm];
+    if (since >= CLOSE_MIX_FIRST)
+      fail($sformatf("bench schedule: arm %0d starts %0d cycles after its last close, while its entry is written",
+                     arm, since));
+    return close_pending[arm] ? arm_table[arm] : arm_before_close[arm];
+  endfunction
+
   function automatic void model_word(logic [EVENT_BITS-1:0] word, longint at_edge);
     int n;
     int arm;
@@ -167,10 +193,12 @@
     close_expect_t expect_close;
     n = word_count;
     arm = n / ARM_WORDS;
+    if (n % ARM_WORDS == 0)
+      arm_loaded[arm] = entry_for_arm(arm, at_edge);
     for (int l = 0; l < lane_count; l++) begin
       slice = word[26*l +: 26];
       code = int'(slice[25:24]);
-      res = lane_event(slice, vc_state[l][n], arm_table[arm]);
+      res = lane_event(slice, vc_state[l][n], arm_loaded[arm]);
       value[24*l +: 24] = res.vc_new[23:0];
       vc_state[l][n] = res.vc_new;
       arm_sum[arm] += res.v_ins;
@@ -179,8 +207,8 @@
       if (res.sat_high || res.sat_low)
         status_bits[ST_VC_SAT] = 1'b1;
       cov_code[code]++;
-      if ((code == CODE_INSERT || code == CODE_NOTCH) && ((res.m2 * arm_table[arm].s) & 8191) == 4096) begin
-        if (arm_table[arm].i0 & 1)
+      if ((code == CODE_INSERT || code == CODE_NOTCH) && ((res.m2 * arm_loaded[arm].s) & 8191) == 4096) begin
+        if (arm_loaded[arm].i0 & 1)
           cov_tie_odd++;
         else
           cov_tie_even++;
@@ -210,6 +238,8 @@
       expect_close.vterm = vterm_active[arm];
       expect_close.step = steps_started;
       close_queue.push_back(expect_close);
+      close_word_edge[arm] = at_edge;
+      close_pending[arm] = 1'b1;
     end
     if (n == STEP_WORDS - 1) begin
       full_steps++;
@@ -239,5 +269,7 @@
       cov_i0_max++;
     if (res.i_next == -131072)
       cov_i0_min++;
+    arm_before_close[k] = arm_table[k];
+    close_pending[k] = 1'b0;
     arm_table[k] = arm_update(res.i_next, res.di, reg_r[k], reg_kl[k], reg_kc[k]);
   endfunction
