@@ -65,7 +65,8 @@
       "+test=reset_cfg +seed=2",
       "+test=reset_both +seed=3",
       "+test=errors +seed=4",
-      "+test=vectors +seed=5"
+      "+test=vectors +seed=5",
+      "+test=cuts +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

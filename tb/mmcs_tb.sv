@@ -154,6 +154,7 @@ module mmcs_tb;
   `include "mmcs_tb_tests_control.svh"
   `include "mmcs_tb_tests_reset.svh"
   `include "mmcs_tb_tests_resets.svh"
+  `include "mmcs_tb_tests_cuts.svh"
 
   // watchdog
   real watchdog_ns = 200000.0;
@@ -188,6 +189,7 @@ module mmcs_tb;
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
       "reset_both": test_reset_both();
+      "bank_hazard", "lone_writeback", "cut_arm", "cuts": test_cuts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -1,0 +1,264 @@
+  // steps cut short by an early strobe, each sequence of cuts read back by a full step
+  longint planned_close0 = -1000;
+  int window_shifts = 0;
+  int cuts_pushed = 0;
+  int cut_sequences = 0;
+  int cut_strobes_before = 0;
+  int cut_longest = 0;
+  profile_t readback_profile;
+
+  // loop bounds held in variables, as elsewhere in the bench
+  int alignments = 2;
+  int short_cut_words = 12;
+  int gap_most = 3;
+  int odd_pair_words = 15;
+  int arm_cut_words = 5;
+  int arm_count = ARMS;
+  int warm_steps = 3;
+  int section_count = 3;
+
+  // planned sequences, their cut counts and the bubbles after each cut in one list
+  int plan_counts [$];
+  int plan_bubbles [$];
+  int plan_cuts [$];
+  int plan_parity [$];
+  int plan_inner [$];
+
+  // A slice whose code moves Vc on every arm with q_full above zero, so that a value lost or read too early
+  // shows in the next result of its submodule.
+  function automatic logic [25:0] moving_slice();
+    int pick;
+    int ta;
+    pick = int'(rand_range(0, 99));
+    ta = int'(rand_range(0, 3000));
+    if (pick < 30)
+      return pack_event(CODE_NOTCH, ta, ta);
+    if (pick < 55)
+      return pack_event(CODE_NOTCH, ta, ta + int'(rand_range(1, 600)));
+    if (pick < 80)
+      return pack_event(CODE_INSERT, int'(rand_range(0, 1000)), int'(rand_range(2500, 4095)));
+    return pack_event(CODE_BLOCK, ta, int'(rand_range(0, 4095)));
+  endfunction
+
+  function automatic logic [EVENT_BITS-1:0] moving_word();
+    logic [EVENT_BITS-1:0] word;
+    for (int l = 0; l < lane_count; l++)
+      word[26*l +: 26] = moving_slice();
+    return word;
+  endfunction
+
+  // Words of one step back to back from the tail of the queue. A strobe that would land 19 to 24 cycles
+  // after arm 0's last word waits until 25, to keep out of the window where the arm's new entry is written
+  // while the lanes load it.
+  function automatic void push_cut_step(int count, int inner_percent);
+    longint since;
+    for (int n = 0; n < count; n++) begin
+      if (n > 0 && chance(inner_percent))
+        push_idle(int'(rand_range(1, 3)));
+      if (n == 0) begin
+        since = tail_edge() - planned_close0;
+        if (since >= CLOSE_MIX_FIRST && since < CLOSE_SETTLED) begin
+          push_idle(int'(CLOSE_SETTLED - since));
+          window_shifts++;
+        end
+      end
+      if (n == ARM_WORDS - 1)
+        planned_close0 = tail_edge();
+      push_word(n == 0, count < STEP_WORDS ? moving_word() : random_word(readback_profile));
+    end
+    if (count < STEP_WORDS) begin
+      cuts_pushed++;
+      if (count > cut_longest)
+        cut_longest = count;
+    end
+  endfunction
+
+  // parity -1 runs the sequence in both alignments to the bank's read and write phases
+  function automatic void add_sequence(int counts [$], int gaps [$], int parity, int inner_percent);
+    foreach (counts[i]) begin
+      plan_counts.push_back(counts[i]);
+      plan_bubbles.push_back(gaps[i]);
+    end
+    plan_cuts.push_back(counts.size());
+    plan_parity.push_back(parity);
+    plan_inner.push_back(inner_percent);
+  endfunction
+
+  function automatic void add_case(int counts [$], int gaps [$]);
+    add_sequence(counts, gaps, -1, 0);
+  endfunction
+
+  // a count of 1 to 40 words, sometimes a long one
+  function automatic int random_count(int odd_percent);
+    int count;
+    if (chance(10))
+      count = int'(rand_range(41, 191));
+    else if (chance(60))
+      count = int'(rand_range(1, 12));
+    else
+      count = int'(rand_range(1, 40));
+    if (count % 2 == 0 && chance(odd_percent))
+      count++;
+    return count;
+  endfunction
+
+  // sequences of 2 to 4 cuts with 0 to 3 bubbles between and after them; arm_percent of the sequences end
+  // with a cut 1 to 12 words into one of arms 1 to 5
+  function automatic void add_random_sequences(int sequences, int odd_percent, int arm_percent);
+    int counts [$];
+    int gaps [$];
+    int length;
+    for (int s = 0; s < sequences; s++) begin
+      counts.delete();
+      gaps.delete();
+      length = int'(rand_range(2, 4));
+      for (int i = 0; i < length; i++) begin
+        counts.push_back(random_count(odd_percent));
+        gaps.push_back(chance(50) ? 0 : int'(rand_range(1, gap_most)));
+      end
+      if (chance(arm_percent)) begin
+        length = int'(rand_range(1, 2));
+        while (counts.size() > length) begin
+          void'(counts.pop_front());
+          void'(gaps.pop_front());
+        end
+        counts[length - 1] = ARM_WORDS * int'(rand_range(1, arm_count - 1)) + int'(rand_range(1, short_cut_words));
+      end
+      add_sequence(counts, gaps, int'(rand_range(0, 1)), 5);
+    end
+  endfunction
+
+  function automatic void plan_section(int section);
+    plan_counts.delete();
+    plan_bubbles.delete();
+    plan_cuts.delete();
+    plan_parity.delete();
+    plan_inner.delete();
+    case (section)
+
+      // a read of the next step overtaking a pair write that waits for its write phase
+      0: begin
+        add_case('{4}, '{1});
+        add_case('{4}, '{0});
+        add_case('{5}, '{0});
+        add_case('{3, 5}, '{0, 0});
+        for (int count = 1; count <= short_cut_words; count++)
+          for (int gap = 0; gap <= gap_most; gap++)
+            add_case('{count}, '{gap});
+        add_random_sequences(40, 0, 0);
+      end
+
+      // a second lone word while the first still waits for its write
+      1: begin
+        add_case('{5, 1}, '{1, 0});
+        add_case('{7, 5}, '{0, 0});
+        add_case('{5, 3}, '{0, 0});
+        add_case('{3, 1}, '{0, 0});
+        add_case('{3, 1}, '{0, 1});
+        add_case('{7, 1}, '{2, 0});
+        add_case('{7, 1}, '{2, 2});
+        add_case('{5, 3}, '{1, 0});
+        add_case('{9, 7}, '{1, 0});
+        add_case('{35, 35, 1}, '{1, 0, 0});
+        add_case('{13, 1}, '{0, 0});
+        add_case('{191, 1}, '{0, 0});
+        add_case('{int'(rand_range(7, 95)) * 2 + 1, 3}, '{0, 0});
+        for (int first = 3; first <= odd_pair_words; first += 2)
+          for (int second = 1; second < first; second += 2)
+            for (int gap = 0; gap <= 1; gap++)
+              add_case('{first, second}, '{gap, 0});
+        add_random_sequences(40, 70, 0);
+      end
+
+      // the words of a cut arm with the values of their own arm
+      default: begin
+        add_case('{33}, '{0});
+        for (int arm = 1; arm < arm_count; arm++)
+          for (int words = 1; words <= arm_cut_words; words++)
+            add_case('{ARM_WORDS * arm + words}, '{0});
+        add_random_sequences(30, 0, 100);
+      end
+    endcase
+  endfunction
+
+  task automatic run_planned();
+    int first;
+    int low;
+    int high;
+    int count;
+    first = 0;
+    foreach (plan_cuts[s]) begin
+      low = plan_parity[s] < 0 ? 0 : plan_parity[s];
+      high = plan_parity[s] < 0 ? alignments - 1 : plan_parity[s];
+      for (int parity = low; parity <= high; parity++) begin
+        while (drive_queue.size() > 600)
+          sync_clk();
+        push_idle(int'(rand_range(2, 5)));
+        if (tail_edge() % 2 != longint'(parity))
+          push_idle(1);
+        for (int i = 0; i <= plan_cuts[s]; i++) begin
+          count = i < plan_cuts[s] ? plan_counts[first + i] : STEP_WORDS;
+          push_cut_step(count, i < plan_cuts[s] ? plan_inner[s] : 0);
+          if (i < plan_cuts[s])
+            push_idle(plan_bubbles[first + i]);
+        end
+        cut_sequences++;
+      end
+      first += plan_cuts[s];
+    end
+  endtask
+
+  // distinct scales and terminal voltages in every arm, and full steps until the arm table holds distinct,
+  // nonzero entries with q_full above zero
+  task automatic cut_setup();
+    bit distinct;
+    power_on();
+    for (int k = 0; k < arm_count; k++) begin
+      scale_r[k] = 1000 + 700 * k;
+      scale_kl[k] = 6000 + 1500 * k;
+      scale_kc[k] = 60000 + 35000 * k;
+      vterm_plan[k] = 2500000 + 600000 * k;
+    end
+    write_scales();
+    readback_profile = make_profile(5, 35, 30, 30, 5, 20, 5);
+    for (int s = 0; s < warm_steps; s++)
+      push_workload_step(readback_profile);
+    drain_outputs();
+    distinct = 1'b1;
+    for (int k = 0; k < arm_count; k++) begin
+      if (arm_table[k].qfull <= 0 || !arm_table[k].charging || arm_table[k].i0 == 0 || arm_table[k].s == 0)
+        distinct = 1'b0;
+      for (int j = k + 1; j < arm_count; j++)
+        if (arm_table[k].i0 == arm_table[j].i0 || arm_table[k].qfull == arm_table[j].qfull
+            || arm_table[k].kc == arm_table[j].kc)
+          distinct = 1'b0;
+    end
+    require(distinct, "distinct, nonzero arm entries with q_full above zero");
+  endtask
+
+  // +test=cuts runs the three sections in one run, since sign-off takes at most twelve runs of the bench
+  task automatic test_cuts();
+    string sections [3] = '{"bank_hazard", "lone_writeback", "cut_arm"};
+    string requested;
+    requested = test_name;
+    cut_setup();
+    for (int section = 0; section < section_count; section++) begin
+      if (requested != "cuts" && requested != sections[section])
+        continue;
+      test_name = sections[section];
+      cut_strobes_before = early_strobes;
+      cuts_pushed = 0;
+      cut_sequences = 0;
+      cut_longest = 0;
+      window_shifts = 0;
+      plan_section(section);
+      sync_clk();
+      run_planned();
+      check_status();
+      clear_status();
+      $display("%s: %0d sequences, %0d cut steps up to %0d words, %0d early strobes, %0d strobes moved out of the entry write",
+               test_name, cut_sequences, cuts_pushed, cut_longest, early_strobes - cut_strobes_before, window_shifts);
+      require(early_strobes - cut_strobes_before == cuts_pushed, "every cut step ended by an early strobe");
+    end
+    test_name = requested;
+  endtask
