@@ -102,8 +102,8 @@
     return count;
   endfunction
 
-  // sequences of 2 to 4 cuts with 0 to 3 bubbles between and after them; arm_percent of the sequences end
-  // with a cut 1 to 12 words into one of arms 1 to 5
+  // Sequences of 2 to 4 cuts with 0 to 3 bubbles between and after them. In arm_percent of them a cut 1 to 12
+  // words into one of arms 1 to 5 comes last, alone or after one other cut.
   function automatic void add_random_sequences(int sequences, int odd_percent, int arm_percent);
     int counts [$];
     int gaps [$];
@@ -208,8 +208,8 @@
     end
   endtask
 
-  // distinct scales and terminal voltages in every arm, and full steps until the arm table holds distinct,
-  // nonzero entries with q_full above zero
+  // distinct scales and terminal voltages in every arm, then three full steps, after which every arm table
+  // entry must be nonzero and distinct, with q_full above zero
   task automatic cut_setup();
     bit distinct;
     power_on();
