@@ -10,6 +10,7 @@ STEP_END = 4095
 FULL_STEP = 4096
 VCAP_LATENCY = 9
 ARM_LATENCY = 22
+TABLE_LATENCY = 25
 
 STATUS_ADDRESS = 0x100
 STEP_EARLY = 1 << 0
@@ -164,6 +165,7 @@ class Block:
         self.loaded = ArmEntry()
         self.total = 0
         self.closes = []
+        self.table_writes = []
         self.vcap = []
         self.arms = []
 
@@ -190,6 +192,9 @@ class Block:
         for due, arm, total, v_term in [c for c in self.closes if c[0] == self.cycle]:
             self._close(arm, total, v_term)
         self.closes = [c for c in self.closes if c[0] > self.cycle]
+        for due, arm, entry in [w for w in self.table_writes if w[0] == self.cycle]:
+            self.table[arm] = entry
+        self.table_writes = [w for w in self.table_writes if w[0] > self.cycle]
 
         # the strobe copies the pending set before this edge's terminal voltage
         if word is not None:
@@ -217,7 +222,10 @@ class Block:
         if result.saturated:
             self.status |= ARM_SAT
         r, kl, kc = self.scales[arm]
-        self.table[arm] = snapshot(result.i_next, result.di, r, kl, kc)
+
+        # the entry is written at the end of cycle 24, so a first word registered before then keeps the old one
+        entry = snapshot(result.i_next, result.di, r, kl, kc)
+        self.table_writes.append((self.cycle + TABLE_LATENCY - ARM_LATENCY, arm, entry))
         self.arms.append((self.cycle, arm, result.v_arm, result.i_next))
 
     def _intake(self, word, strobe):

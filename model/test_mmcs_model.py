@@ -240,6 +240,16 @@ class Snapshot(unittest.TestCase):
             self.assertEqual(block.read(2), 1 << 17)
 
 
+    def test_strobe_before_entry_write_keeps_old_entry(self):
+        # arm 0's last word at cycle c, the next strobe at c + 24 or c + 25
+        for gap, expected in ((24, 0), (25, 1 << 16)):
+            block = Block()
+            block.clock(write=(2, 1 << 16))
+            stream(block, self.words[:32 + gap - 1])
+            block.clock(word=uniform(0), strobe=True)
+            self.assertEqual(block.loaded.kc, expected)
+
+
 class TerminalVoltage(unittest.TestCase):
     def setUp(self):
         self.block = Block()
