@@ -10,6 +10,7 @@
   longint vterm_active [ARMS];
   int word_count = STEP_WORDS;
   longint arm_sum [ARMS];
+  longint last_v_arm [ARMS];
   longint ready_edge = 64'h7fff_ffff_ffff_ffff;
 
   // arm values as the lanes loaded them for the step, and the entry each arm held before its last close
@@ -17,8 +18,25 @@
   arm_entry_t arm_before_close [ARMS];
   longint close_word_edge [ARMS];
   bit close_pending [ARMS];
-  localparam int CLOSE_MIX_FIRST = 19;
   localparam int CLOSE_SETTLED = 25;
+
+  // An arm that starts less than 64 cycles after its last word is followed while it streams, to find whether a
+  // result would differ under the entry that it did not take. Such starts are counted by arm on the old and on
+  // the new entry, and for arm 0 from 18 to 26 cycles by cycle and alignment.
+  localparam int WINDOW_FIRST = 18;
+  localparam int WINDOW_LAST = 26;
+  localparam int RECENT_LAST = 63;
+  int window_starts [WINDOW_LAST - WINDOW_FIRST + 1][2];
+  int window_charging = 0;
+  int window_hits = 0;
+  int fresh_starts [ARMS] = '{default: 0};
+  int stale_starts [ARMS] = '{default: 0};
+  bit recent_active [ARMS];
+  bit recent_old [ARMS];
+  bit recent_differs [ARMS];
+  bit recent_charging [ARMS];
+  int recent_since [ARMS];
+  int recent_parity [ARMS];
 
   typedef struct {
     longint at_edge;
@@ -74,10 +92,12 @@
       vterm_pending[k] = 0;
       vterm_active[k] = 0;
       arm_sum[k] = 0;
+      last_v_arm[k] = 0;
       arm_loaded[k] = arm_table[k];
       arm_before_close[k] = arm_table[k];
       close_word_edge[k] = -1000;
       close_pending[k] = 1'b0;
+      recent_active[k] = 1'b0;
     end
     for (int l = 0; l < LANES; l++)
       for (int n = 0; n < STEP_WORDS; n++)
@@ -137,6 +157,8 @@
         early_strobes++;
       end
       check_vterm_hazard();
+      for (int k = 0; k < ARMS; k++)
+        finish_recent(k);
       vterm_active = vterm_pending;
       word_count = 0;
       for (int k = 0; k < ARMS; k++)
@@ -168,17 +190,55 @@
     end
   endfunction
 
-  // The lanes load an arm's values once, at its first word. An early strobe less than 25 cycles after arm 0's
-  // last word starts the new step's arm 0 on the entry from before that close. From 19 cycles on, the entry
-  // written in cycle 24 can reach the q_full load 6 cycles after the strobe, so no test starts arm 0 there.
+  function automatic void finish_recent(int arm);
+    if (!recent_active[arm])
+      return;
+    recent_active[arm] = 1'b0;
+    if (!recent_differs[arm])
+      return;
+    if (arm == 0 && recent_since[arm] <= WINDOW_LAST) begin
+      window_starts[recent_since[arm] - WINDOW_FIRST][recent_parity[arm]]++;
+      if (recent_charging[arm])
+        window_charging++;
+    end
+    if (recent_since[arm] >= CLOSE_SETTLED)
+      fresh_starts[arm]++;
+    else
+      stale_starts[arm]++;
+  endfunction
+
+  // the entry that the arm's words did not take, known once the close is modelled
+  function automatic void compare_recent(int arm, logic [25:0] slice, longint vc, lane_result_t res);
+    arm_entry_t other;
+    lane_result_t alternative;
+    if (!recent_active[arm] || close_pending[arm])
+      return;
+    other = recent_old[arm] ? arm_table[arm] : arm_before_close[arm];
+    alternative = lane_event(slice, vc, other);
+    if (alternative.vc_new != res.vc_new || alternative.v_ins != res.v_ins)
+      recent_differs[arm] = 1'b1;
+    if (other.charging != arm_loaded[arm].charging)
+      recent_charging[arm] = 1'b1;
+  endfunction
+
+  // The lanes load an arm's values once, at its first word. A strobe less than 25 cycles after arm 0's last
+  // word starts the new step's arm 0 on the entry from before that close.
   function automatic arm_entry_t entry_for_arm(int arm, longint at_edge);
     longint since;
     since = at_edge - close_word_edge[arm];
+    finish_recent(arm);
+    if (arm == 0 && since >= WINDOW_FIRST && since <= WINDOW_LAST)
+      window_hits++;
+    if (since <= RECENT_LAST) begin
+      recent_active[arm] = 1'b1;
+      recent_old[arm] = since < CLOSE_SETTLED;
+      recent_differs[arm] = 1'b0;
+      recent_charging[arm] = 1'b0;
+      recent_since[arm] = int'(since);
+      recent_parity[arm] = int'(at_edge % 2);
+    end
     if (since >= CLOSE_SETTLED)
       return arm_table[arm];
-    if (since >= CLOSE_MIX_FIRST)
-      fail($sformatf("bench schedule: arm %0d starts %0d cycles after its last close, while its entry is written",
-                     arm, since));
     return close_pending[arm] ? arm_table[arm] : arm_before_close[arm];
   endfunction
 
@@ -199,6 +259,7 @@
       slice = word[26*l +: 26];
       code = int'(slice[25:24]);
       res = lane_event(slice, vc_state[l][n], arm_loaded[arm]);
+      compare_recent(arm, slice, vc_state[l][n], res);
       value[24*l +: 24] = res.vc_new[23:0];
       vc_state[l][n] = res.vc_new;
       arm_sum[arm] += res.v_ins;
@@ -232,6 +293,7 @@
     expect_vcap.word = n;
     vcap_queue.push_back(expect_vcap);
     if (n % ARM_WORDS == ARM_WORDS - 1) begin
+      finish_recent(arm);
       expect_close.arm = arm;
       expect_close.at_edge = at_edge;
       expect_close.sum = arm_sum[arm];
@@ -269,6 +331,7 @@
       cov_i0_max++;
     if (res.i_next == -131072)
       cov_i0_min++;
+    last_v_arm[k] = res.v_arm;
     arm_before_close[k] = arm_table[k];
     close_pending[k] = 1'b0;
     arm_table[k] = arm_update(res.i_next, res.di, reg_r[k], reg_kl[k], reg_kc[k]);

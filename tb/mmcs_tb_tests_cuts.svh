@@ -1,6 +1,4 @@
   // steps cut short by an early strobe, each sequence of cuts read back by a full step
-  longint planned_close0 = -1000;
-  int window_shifts = 0;
   int cuts_pushed = 0;
   int cut_sequences = 0;
   int cut_strobes_before = 0;
@@ -15,7 +13,7 @@
   int arm_cut_words = 5;
   int arm_count = ARMS;
   int warm_steps = 3;
-  int section_count = 3;
+  int section_count = 4;
 
   // planned sequences, their cut counts and the bubbles after each cut in one list
   int plan_counts [$];
@@ -47,23 +45,11 @@
     return word;
   endfunction
 
-  // Words of one step back to back from the tail of the queue. A strobe that would land 19 to 24 cycles
-  // after arm 0's last word waits until 25, to keep out of the window where the arm's new entry is written
-  // while the lanes load it.
+  // words of one step back to back from the tail of the queue
   function automatic void push_cut_step(int count, int inner_percent);
-    longint since;
     for (int n = 0; n < count; n++) begin
       if (n > 0 && chance(inner_percent))
         push_idle(int'(rand_range(1, 3)));
-      if (n == 0) begin
-        since = tail_edge() - planned_close0;
-        if (since >= CLOSE_MIX_FIRST && since < CLOSE_SETTLED) begin
-          push_idle(int'(CLOSE_SETTLED - since));
-          window_shifts++;
-        end
-      end
-      if (n == ARM_WORDS - 1)
-        planned_close0 = tail_edge();
       push_word(n == 0, count < STEP_WORDS ? moving_word() : random_word(readback_profile));
     end
     if (count < STEP_WORDS) begin
@@ -236,10 +222,107 @@
     require(distinct, "distinct, nonzero arm entries with q_full above zero");
   endtask
 
-  // +test=cuts runs the three sections in one run, since sign-off takes at most twelve runs of the bench
+  // a new kC, away from the arm's own and from the other arms'
+  task automatic change_kc(int arm);
+    longint value;
+    bit near;
+    do begin
+      value = rand_range(40000, 250000);
+      near = value > scale_kc[arm] - 20000 && value < scale_kc[arm] + 20000;
+      for (int k = 0; k < arm_count; k++)
+        if (k != arm && value > scale_kc[k] - 5000 && value < scale_kc[k] + 5000)
+          near = 1'b1;
+    end while (near);
+    scale_kc[arm] = value;
+    reg_write_checked(12'(4 * arm + 2), 32'(value));
+  endtask
+
+  // Arms 0 and 1 get the largest R and kL, so that a close sets i_next to about (v_term - v_arm) / 64. A terminal
+  // voltage 64 times a chosen current above the arm's last v_arm then moves the arm's entry to that current, which
+  // makes s differ from one close to the next and sometimes charging too.
+  localparam longint STEER_SCALE = 262143;
+  localparam longint STEER_CURRENT = 40000;
+
+  task automatic steer_setup();
+    for (int k = 0; k < 2; k++) begin
+      scale_r[k] = STEER_SCALE;
+      scale_kl[k] = STEER_SCALE;
+      reg_write_checked(12'(4 * k), 32'(STEER_SCALE));
+      reg_write_checked(12'(4 * k + 1), 32'(STEER_SCALE));
+    end
+    sync_clk();
+    for (int s = 0; s < warm_steps; s++)
+      push_workload_step(readback_profile);
+    drain_outputs();
+  endtask
+
+  function automatic longint steer_vterm(int arm);
+    longint value;
+    value = last_v_arm[arm] + 64 * rand_range(-STEER_CURRENT, STEER_CURRENT);
+    if (value < 0)
+      value = 0;
+    if (value > 16777215)
+      value = 16777215;
+    vterm_plan[arm] = value;
+    return value;
+  endfunction
+
+  // New kC and terminal voltages for the listed arms, written while nothing is in flight, so that the entry of
+  // each one's next close differs from the one before it. The sequence follows in both alignments, read back by
+  // full steps.
+  task automatic run_changed(int counts [$], int gaps [$], int changed [$], int readbacks);
+    for (int parity = 0; parity < alignments; parity++) begin
+      drain_outputs();
+      foreach (changed[i])
+        change_kc(changed[i]);
+      sync_clk();
+      push_idle(int'(rand_range(2, 5)));
+      foreach (changed[i])
+        push_vterm(changed[i], steer_vterm(changed[i]));
+      if (tail_edge() % 2 != longint'(parity))
+        push_idle(1);
+      foreach (counts[i]) begin
+        push_cut_step(counts[i], 0);
+        push_idle(gaps[i]);
+      end
+      for (int i = 0; i < readbacks; i++)
+        push_cut_step(STEP_WORDS, 0);
+      cut_sequences++;
+    end
+    drain_outputs();
+  endtask
+
+  // arm 0 of the next step starting 18 to 26 cycles after arm 0's last word: at full rate, and with bubbles
+  // after a 32-word and a 33-word step
+  task automatic run_close_window();
+    int counted [WINDOW_LAST - WINDOW_FIRST + 1][2];
+    int charging_before;
+    int least;
+    counted = window_starts;
+    charging_before = window_charging;
+    for (int since = WINDOW_FIRST; since <= WINDOW_LAST; since++) begin
+      run_changed('{ARM_WORDS - 1 + since}, '{0}, '{0}, 1);
+      run_changed('{ARM_WORDS}, '{since - 1}, '{0}, 1);
+      run_changed('{ARM_WORDS + 1}, '{since - 2}, '{0}, 1);
+    end
+    least = 1000;
+    for (int since = WINDOW_FIRST; since <= WINDOW_LAST; since++)
+      for (int parity = 0; parity < alignments; parity++) begin
+        if (window_starts[since - WINDOW_FIRST][parity] - counted[since - WINDOW_FIRST][parity] < least)
+          least = window_starts[since - WINDOW_FIRST][parity] - counted[since - WINDOW_FIRST][parity];
+        require(window_starts[since - WINDOW_FIRST][parity] - counted[since - WINDOW_FIRST][parity] >= 3,
+                $sformatf("three starts of arm 0 %0d cycles after its last word in alignment %0d, with a result that the other entry changes",
+                          since, parity));
+      end
+    $display("%s: arm 0 started 18 to 26 cycles after its last word, at least %0d times for each cycle and alignment with a result that the other entry changes, %0d of them with charging changed",
+             test_name, least, window_charging - charging_before);
+  endtask
+
+  // +test=cuts runs every section in one run, since sign-off takes at most twelve runs of the bench
   task automatic test_cuts();
-    string sections [3] = '{"bank_hazard", "lone_writeback", "cut_arm"};
+    string sections [4] = '{"bank_hazard", "lone_writeback", "cut_arm", "close_window"};
     string requested;
+    int hits_before;
     requested = test_name;
     cut_setup();
     for (int section = 0; section < section_count; section++) begin
@@ -250,14 +333,20 @@
       cuts_pushed = 0;
       cut_sequences = 0;
       cut_longest = 0;
-      window_shifts = 0;
-      plan_section(section);
+      hits_before = window_hits;
       sync_clk();
-      run_planned();
+      if (section < 3) begin
+        plan_section(section);
+        run_planned();
+      end else begin
+        steer_setup();
+        run_close_window();
+      end
       check_status();
       clear_status();
-      $display("%s: %0d sequences, %0d cut steps up to %0d words, %0d early strobes, %0d strobes moved out of the entry write",
-               test_name, cut_sequences, cuts_pushed, cut_longest, early_strobes - cut_strobes_before, window_shifts);
+      $display("%s: %0d sequences, %0d cut steps up to %0d words, %0d early strobes, %0d starts of arm 0 18 to 26 cycles after its last word",
+               test_name, cut_sequences, cuts_pushed, cut_longest, early_strobes - cut_strobes_before,
+               window_hits - hits_before);
       require(early_strobes - cut_strobes_before == cuts_pushed, "every cut step ended by an early strobe");
     end
     test_name = requested;
