@@ -189,7 +189,7 @@ module mmcs_tb;
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
       "reset_both": test_reset_both();
-      "bank_hazard", "lone_writeback", "cut_arm", "close_window", "cuts": test_cuts();
+      "bank_hazard", "lone_writeback", "cut_arm", "close_window", "bus_cases", "cuts": test_cuts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -13,7 +13,7 @@
   int arm_cut_words = 5;
   int arm_count = ARMS;
   int warm_steps = 3;
-  int section_count = 4;
+  int section_count = 5;
 
   // planned sequences, their cut counts and the bubbles after each cut in one list
   int plan_counts [$];
@@ -318,9 +318,59 @@
              test_name, least, window_charging - charging_before);
   endtask
 
+  function automatic void push_ones(ref int counts [$], ref int gaps [$], input int steps);
+    counts.delete();
+    gaps.delete();
+    for (int i = 0; i < steps; i++) begin
+      counts.push_back(1);
+      gaps.push_back(0);
+    end
+  endfunction
+
+  // strobes at the edges where the bus moves or a closing arm's entry is written, and short steps back to back
+  task automatic run_bus_cases();
+    int fresh_before;
+    int stale_before;
+    int counts [$];
+    int gaps [$];
+
+    fresh_before = fresh_starts[1];
+    run_changed('{79}, '{0}, '{0, 1}, 2);
+    require(fresh_starts[1] - fresh_before >= alignments, "arm 1 starting on its new entry after a 79-word step");
+    $display("%s: 79 words and a strobe 16 cycles after word 63, two full steps: arm 1 on its new entry %0d times",
+             test_name, fresh_starts[1] - fresh_before);
+
+    stale_before = stale_starts[0];
+    run_changed('{40}, '{0}, '{0}, 1);
+    require(stale_starts[0] - stale_before >= alignments, "arm 0 starting on its old entry after a 40-word step");
+    push_ones(counts, gaps, 12);
+    run_changed(counts, gaps, '{0}, 1);
+    push_ones(counts, gaps, 13);
+    run_changed(counts, gaps, '{0}, 1);
+    $display("%s: 40 words and a strobe as word 32 moves the bus, arm 0 on its old entry %0d times; 12 and 13 one-word steps back to back",
+             test_name, stale_starts[0] - stale_before);
+
+    stale_before = stale_starts[0];
+    run_changed('{47}, '{0}, '{0, 1}, 1);
+    require(stale_starts[0] - stale_before >= alignments, "arm 0 starting on its old entry after a 47-word step");
+    $display("%s: 47 words and a strobe 16 cycles after word 31, arm 0 on its old entry %0d times and arm 1 on its own",
+             test_name, stale_starts[0] - stale_before);
+
+    fresh_before = fresh_starts[1];
+    run_changed('{64, 23}, '{0, 0}, '{0, 1}, 1);
+    require(fresh_starts[1] - fresh_before >= alignments, "arm 1 starting on its new entry after 64 and 23 words");
+    $display("%s: 64 words, 23 words and a strobe 24 cycles after word 63: arm 1 on its new entry %0d times",
+             test_name, fresh_starts[1] - fresh_before);
+
+    run_changed('{5, 5}, '{0, 0}, '{0}, 1);
+    run_changed('{7, 7}, '{0, 0}, '{0}, 1);
+    run_changed('{5, 5, 5}, '{0, 0, 0}, '{0}, 1);
+    $display("%s: 5 and 5, 7 and 7, 5, 5 and 5 words back to back", test_name);
+  endtask
+
   // +test=cuts runs every section in one run, since sign-off takes at most twelve runs of the bench
   task automatic test_cuts();
-    string sections [4] = '{"bank_hazard", "lone_writeback", "cut_arm", "close_window"};
+    string sections [5] = '{"bank_hazard", "lone_writeback", "cut_arm", "close_window", "bus_cases"};
     string requested;
     int hits_before;
     requested = test_name;
@@ -338,9 +388,12 @@
       if (section < 3) begin
         plan_section(section);
         run_planned();
-      end else begin
+      end else if (section == 3) begin
         steer_setup();
         run_close_window();
+      end else begin
+        steer_setup();
+        run_bus_cases();
       end
       check_status();
       clear_status();
