@@ -308,3 +308,78 @@ does about them:
      - The ECO's electrical repair holds 5% under the limit
        (``ECO_SLEW_MARGIN``).
      - ``signoff electrical``, record release-1.1
+
+Review of the short-step repair
+-------------------------------
+
+The repair of the short-step faults changed the plan's state banks and
+next-arm bus: bank words 0 and 1 moved into registers, the lone write-back
+entry is made for words from 2 up, and the later arm values travel with the
+arm's first word. These sections were reviewed again from the requirements
+and the plan alone. Faults 1 and 2 are in the text only, since the block
+already reloads the bus at the edge after a table write and gives a strobe
+priority over a move and a move over a reload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A step of 79 words, then a strobe 16 cycles after word 63. Arm 1's
+       close writes its entry at the edge at which the new step's first word
+       moves the bus to arm 1, so the bus takes the old entry, and the plan's
+       reload rule only covered the arm that the bus showed before that edge.
+     - serious (text)
+     - A table write to the arm that the bus shows reloads the bus at the
+       next edge, unless the arm's first word has been taken by then.
+     - ``test=cuts``, section ``bus_cases`` (79 words, both
+       alignments)
+   * - W2
+     - A strobe at the edge of a move (a 40-word step), a move at the edge of
+       a reload (a strobe 16 cycles after word 31), and a strobe at the edge
+       of a reload. The plan gave no order, and one built with the reload
+       first would start arm 1 or arm 0 on another arm's entry.
+     - serious (text)
+     - At one edge a strobe comes before a move and a move before a reload,
+       and a strobe cancels the moves still due for the cut step's first
+       words.
+     - ``test=cuts``, section ``bus_cases`` (40, 47, and 64 then 23
+       words, 12 and 13 one-word steps)
+   * - W3
+     - The new copies of ``i0``, ``q_full`` and ``charging`` read as if they
+       sat behind a clock gate of the arm stage that is closed between
+       closes, so arm 0 after an idle gap would load stale values.
+     - serious (text)
+     - The bus and the copies have enables of their own and are clocked
+       whenever they load.
+     - ``test=workload`` and every bench run that starts a step after the
+       idle gap
+   * - W4
+     - The plan gave no cycle for a bank read, and the claim that a read of
+       bank word 2 or higher comes after the pair write of the step before
+       holds only for a read at cycle 5 or later.
+     - minor
+     - The read reaches the SRAM at the end of cycle 5 or 6 and a pair write
+       at the end of cycle 9 or 10 of the odd word.
+     - ``test=cuts``, section ``bank_hazard`` (every cut of 1 to 12
+       words with 0 to 3 bubbles after it)
+   * - W5
+     - Two 5-word steps back to back leave two lone words outstanding at
+       once, against the plan's claim that one entry is always free.
+     - minor
+     - A lone word is found, and moved to the entry, when the next step's
+       first word reaches its update. The claim is made for the entry.
+     - ``test=cuts``, sections ``lone_writeback`` and ``bus_cases``
+       (5 and 5, 7 and 7, 5, 5 and 5 words)
+   * - W6
+     - "Cycle 0 is the cycle in which the intake register holds the arm's
+       last event word" puts the arm's outputs at edge ``E + 23``, against
+       the table and the latency rule.
+     - minor
+     - Cycle 0 ends at the edge at which the intake register takes the word.
+     - ``test=workload`` (``FIGURE arm_latency_cycles 22``)

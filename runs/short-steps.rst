@@ -1,0 +1,84 @@
+Short steps after an early strobe
+=================================
+
+After an early strobe the block must still process every word it took with
+its own arm's values and write each back, bit-exact with the reference model.
+Three faults broke this, and each left a wrong voltage in a state bank that
+later steps integrated from. Three of the four cases that the block
+specification listed as outside the exact behaviour were parts of them.
+
+Causes
+------
+
+Bank read ahead of a waiting pair write
+    A step of 4 words, a bubble and a full step. Word 3's update (bank word 1)
+    fell in a read phase, so its pair write waited a cycle, and the full
+    step's word 2 read bank word 1 in that same phase. The SRAM returned the
+    old word, and nothing compared a read address with a pending write.
+
+Lone entry replaced
+    A step of 5 words, a bubble, a step of 1 word and a full step. The lone
+    even word 4 moved to the lane's single entry when the 1-word step's word 0
+    reached its update, before a free write phase came. The next step's
+    word 0 then captured again, and since it matched its own waiting word 0
+    it cleared the entry, which held word 4.
+
+Cut arm on arm 0's values
+    A step cut after 33 words, so that word 32 is arm 1's only word, and the
+    next strobe at once. The lanes load ``i0`` and ``q_full`` two and five
+    cycles after ``s`` and ``kC``, and the strobe had reloaded the next-arm bus
+    with arm 0 in between.
+
+Repair
+------
+
+- Each lane keeps bank words 0 and 1 in registers, voltages only, and never
+  reads or writes them in the SRAM. A pair write reaches the SRAM at the end
+  of cycle 9 or 10 of the odd word, and a read at the end of cycle 5 or 6 of
+  the even word. The next step's even word of bank word ``j`` follows by at
+  least ``2j + 1`` words, so from ``j = 2`` up the read comes after the write.
+- A lone word of bank word 0 or 1 goes to its register. An entry is made only
+  from bank word 2 up, and a capture that forwards word 0 to itself no longer
+  touches it. The pair writes of words 0 and 1 leave the port free in the
+  next step, so the entry is written, or replaced by the update of a word of
+  its bank word, before another lone word is found.
+- The arm stage copies ``i0``, ``q_full`` and ``charging`` of the bus entry
+  at the edge at which the lanes take ``s`` and ``kC`` from it, and shifts the
+  copies with the arm's first word to the lanes' later loads (131 flops). The
+  bus itself, its moves and its reloads are unchanged.
+
+The block specification lists one case outside the exact behaviour now, a
+strobe less than 25 cycles after arm 0's last word. The reference model
+(``model/mmcs_model.py``) gave the new entry from 22 cycles, and gives it from
+25 now, with a unit test at 24 and 25 cycles that fails on the old model.
+
+Tests
+-----
+
+The bench's model of the lanes read the arm table at every word, where the
+lanes load an arm's values once, at its first word. It now loads them once
+and keeps arm 0's entry from before its close for a strobe less than 25
+cycles after arm 0's last word.
+
+The new tests, run together as ``test=cuts``, are ``bank_hazard``,
+``lone_writeback`` and ``cut_arm``. Each runs the case above in both
+alignments to the SRAM phase, the related shapes, sweeps of cut lengths and
+bubbles (1 to 191 words, 0 to 3 bubbles, 2 to 4 cuts in a row) and random
+sequences, each read back by a full step. On the RTL before the repair each
+failed at its first case::
+
+    BENCH FAIL test bank_hazard edge 2420 time 2420000: vi_vcap step 5 word 2 lane 0: expected 297 (000129), got 169 (0000a9)
+    BENCH FAIL test lone_writeback edge 2424 time 2424000: vi_vcap step 6 word 4 lane 0: expected 303 (00012f), got 187 (0000bb)
+    BENCH FAIL test cut_arm edge 2443 time 2443000: vi_vcap step 4 word 32 lane 0: expected 250 (0000fa), got 195 (0000c3)
+
+A random run of 40 rounds of 1 to 4 cuts on 8 seeds, kept outside the
+repository, failed on every seed before the repair and passed on every seed
+after it.
+
+================================ ============== ==============
+``signoff --only``                before         after
+================================ ============== ==============
+bench (12 runs)                  11 of 12       12 of 12
+coverage, lines / branches        --             100% / 99.45%
+mutants, all / control            --             93.3% / 95%
+================================ ============== ==============
