@@ -58,27 +58,54 @@ Tests
 The bench's model of the lanes read the arm table at every word, where the
 lanes load an arm's values once, at its first word. It now loads them once
 and keeps arm 0's entry from before its close for a strobe less than 25
-cycles after arm 0's last word.
+cycles after arm 0's last word, and the new one from 25 cycles.
 
-The new tests, run together as ``test=cuts``, are ``bank_hazard``,
-``lone_writeback`` and ``cut_arm``. Each runs the case above in both
-alignments to the SRAM phase, the related shapes, sweeps of cut lengths and
-bubbles (1 to 191 words, 0 to 3 bubbles, 2 to 4 cuts in a row) and random
-sequences, each read back by a full step. On the RTL before the repair each
-failed at its first case::
+The new tests are sections of ``test=cuts``, the bench's twelfth run (the
+sign-off takes at most twelve), and each can run alone:
+
+- ``bank_hazard``: 4 words, a bubble and a full step; 4 or 5 words and the
+  next strobe at once; 3 then 5 words; every cut of 1 to 12 words with 0 to 3
+  bubbles after it; 40 random sequences.
+- ``lone_writeback``: 5 words, a bubble, 1 word and a full step; pairs of odd
+  cuts up to 15 words with the second shorter, 0 or 1 bubble between;
+  35, 35 and 1 words; long odd first cuts; 40 random sequences.
+- ``cut_arm``: 33 words and the next strobe at once; cuts of 1 to 5 words
+  into each of arms 1 to 5 after three full steps that make every arm's
+  entry distinct; 30 random sequences.
+- ``close_window``: arm 0 started 18 to 26 cycles after its last word, at
+  full rate and after 32- and 33-word steps with bubbles (54 sequences).
+- ``bus_cases``: the cases of findings W1, W2 and W5 of the design review.
+
+Every case runs in both alignments to the SRAM phase and is read back by a
+full step, with every ``vi_vcap`` result and arm output checked against the
+model. On the RTL before the repair each of the first three failed at its
+first case::
 
     BENCH FAIL test bank_hazard edge 2420 time 2420000: vi_vcap step 5 word 2 lane 0: expected 297 (000129), got 169 (0000a9)
     BENCH FAIL test lone_writeback edge 2424 time 2424000: vi_vcap step 6 word 4 lane 0: expected 303 (00012f), got 187 (0000bb)
     BENCH FAIL test cut_arm edge 2443 time 2443000: vi_vcap step 4 word 32 lane 0: expected 250 (0000fa), got 195 (0000c3)
 
-A random run of 40 rounds of 1 to 4 cuts on 8 seeds, kept outside the
-repository, failed on every seed before the repair and passed on every seed
-after it.
+Two models made wrong on purpose, one giving the new entry from 23 cycles
+and one the old entry up to 26, each failed ``close_window`` at its first
+changed case. A random run of 40 rounds of 1 to 4 cuts on 8 seeds, kept
+outside the repository, failed on every seed before the repair and passed on
+every seed after it.
 
-================================ ============== ==============
-``signoff --only``                before         after
-================================ ============== ==============
-bench (12 runs)                  11 of 12       12 of 12
-coverage, lines / branches        --             100% / 99.45%
-mutants, all / control            --             93.3% / 95%
-================================ ============== ==============
+``signoff run --only bench,coverage,mutants`` with the final bench:
+
+================================ ================= =================
+Figure                           RTL of 9bc45d5    repaired RTL
+================================ ================= =================
+bench runs passed                11 of 12          12 of 12
+coverage, lines / branches       --                100% / 99.45%
+mutants, all / control           --                93.3% / 95%
+``test=cuts`` run time           --                6.9 s
+================================ ================= =================
+
+The three surviving mutants are those of release 1.0, and none can change an
+output. With lane 2's stage-2 gate always open, stage 2 reloads the same
+stage-1 values, which stage 3 takes only with a valid word. The sequencer's
+``last`` without reset is read only together with ``take``, which the reset
+clears. An odd word at stage 6 that also blocks the lone write comes either
+while its even word is at stage 7, which blocks already, or after that even
+word has taken the entry by its hit.
