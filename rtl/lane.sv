@@ -447,6 +447,8 @@ module lane #(
   logic [55:0] lone_data;
   logic lone_hit;
   logic [1:0][47:0] word_register;
+  logic [47:0] register_word_6;
+  logic [47:0] register_word_7;
 
   // capacitor update
   logic [23:0] vc;
@@ -510,7 +512,7 @@ module lane #(
   always_ff @(posedge clock_pair) begin
     low_hold <= {state, vc_new};
     low_address <= address_7;
-    high_read <= register_7 ? {4'b0000, word_register[address_7[0]][47:24]} : pair_high_7;
+    high_read <= register_7 ? {4'b0000, register_word_7[47:24]} : pair_high_7;
   end
 
   // pair complete, or an even word left alone by a cut step
@@ -589,11 +591,13 @@ module lane #(
   logic [23:0] register_low_next;
   logic [23:0] high_next;
 
+  assign register_word_6 = address_6[0] ? word_register[1] : word_register[0];
+  assign register_word_7 = address_7[0] ? word_register[1] : word_register[0];
   assign register_update = (pair_write | lone_capture) & low_address[6:1] == 6'd0;
   assign lone_low_next = lone_create ? low_hold[23:0] : lone_data[23:0];
   assign register_low_next = (register_update & low_address[0] == address_6[0]) ? low_hold[23:0]
-                           : word_register[address_6[0]][23:0];
-  assign high_next = even_at_update ? (register_7 ? word_register[address_7[0]][47:24] : pair_high_7[23:0])
+                           : register_word_6[23:0];
+  assign high_next = even_at_update ? (register_7 ? register_word_7[47:24] : pair_high_7[23:0])
                                     : high_read[23:0];
 
   always_comb begin
