@@ -76,8 +76,10 @@ export DETAIL_ROUTE_ITERATIONS = 64
 # frees only the nets that it routed and keeps an obstruction at each marker (eco.tcl), so
 # later rounds route few nets: 200, 25 and 10 on release run rel11b's block (run eco-keep),
 # where freeing both nets of each marker had routed 200, 46, 28 and 20 and still failed
-# (run eco11). Such a round takes about ten minutes, so the stage allows six.
-export ECO_ROUTE_ROUNDS = 6
+# (run eco11). Such a round takes about ten minutes. In run rel22 one routed net met another
+# held line end in each round, and six rounds left two markers (37, 8, 5, 4, 3, 2), so the
+# stage allows twelve.
+export ECO_ROUTE_ROUNDS = 12
 # Margin of the ECO's electrical repair under the slew limit, percent. Release 1.0 stopped at
 # the limit and signed off with 319.4 ps against 320 ps at u_arm/_13919_/B.
 export ECO_SLEW_MARGIN = 5
