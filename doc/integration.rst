@@ -11,10 +11,12 @@ release 1.0 (commit 01e9a1c, tag ``v1.0``, run ``release``, record
 database that the hand-off views are built from.
 
 Release 1.0 is signed off: ``signoff run`` gave SIGNOFF PASS in both modes.
-Release 1.1 is not signed off, so every figure here stays that of release
-1.0. On the ECO-repaired database of its last release run the workload
-power estimate was 34.60 mW (record *Release 1.1 runs*), with the SRAMs
-behind clock gates; its drop was not analysed.
+The block on ``main``, with the repair of the short-step faults, is not
+signed off: on run ``rel22`` every sign-off check passed but the clock slew
+at 8 clock pins (record *Short steps after an early strobe*), and no hand-off
+views were built from it, so every figure here stays that of release 1.0.
+Its workload power estimate was 34.86 mW and its drop 0.72% on VDD and 2.23%
+on VSS.
 The chip-level points that are not yet specified are listed under Open
 items at the end of this document.
 

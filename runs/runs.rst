@@ -54,6 +54,7 @@ eco-keep       ECO route (31)      --         --       --       --       10 (31)
 eco-keep10     ECO route (32)      +7.8       0        +6.5     --       0 (32)               --                  4,745+168  84,298 (32)
 rel11e         ECO route (33)      +8.1       0        +8.0     0        1 (33)               --                  1,936      77,078 (33)
 eco-pairs      ECO route (34)      +6.0       0        +7.5     --       0 (34)               --                  --         77,078 (34)
+rel22          GDS (35)            +9.8       0        +2.4     0        0 / 0 (10)           11,301 + 2,167 (10) 1,916+61   78,867 (35)
 ============== =================== ========== ======== ======== ======== ==================== =================== ========== ===========
 
 (1) Synthesized netlist, no wires, no scan flops. (2) From the synthesis
@@ -127,7 +128,14 @@ the stage failed; hold buffers of repair (1,767), global route (65) and the
 ECO (104) (record release-1.1). (34) The ECO route that also frees the held net of a
 pair that comes back, on a copy of rel11e's ECO-repaired block: slack on
 the stage's own extraction after the route, rule check after round 5 of 6,
-where the stage passed; no sign-off check (record eco-rules).
+where the stage passed; no sign-off check (record eco-rules). (35) The
+repaired RTL of the short-step faults (commit 52f30ce), one ``make`` of a
+clean clone to the ECO repair, the ECO route again with twelve rounds
+(passed in round 7: 37, 8, 5, 4, 3, 2, 0), and the sign-off of commit
+59aa48a on that build: SIGNOFF FAIL on ``clocks`` alone (clock slew 71.8 ps
+at TT on 8 pins); hold buffers of repair and global route (1,849 and 67)
+and of the ECO; cells placed, from
+the sign-off's goals (record short-steps).
 
 Run ``dry`` is an unrouted copy of the global route of flow3, taken through
 fill, GDS and parts of the sign-off run while flow3 was being routed.
@@ -146,4 +154,5 @@ prove), power-split (the workload power of a rebuild of release 1.0 by group
 and by unit), clock-hold (hold buffers by cause, dummy loads, synthesis
 buffers, trials t1 to t5), release-1.1 (the release runs of 1.1), eco-rules
 (the ECO route's rule check and the rule that frees nets), sram-gate (the
-SRAMs' clock gates).
+SRAMs' clock gates), short-steps (the repair of the short-step faults, its
+tests and run rel22).

@@ -109,3 +109,60 @@ stage-1 values, which stage 3 takes only with a valid word. The sequencer's
 clears. An odd word at stage 6 that also blocks the lone write comes either
 while its even word is at stage 7, which blocks already, or after that even
 word has taken the entry by its hit.
+
+Layout and sign-off
+-------------------
+
+Run ``rel22`` is one ``make`` of a clean clone of commit 52f30ce, the
+repaired RTL with the flow of the release 1.1 work, started at 11:41.
+
+==================================== ==================================================
+Stage                                rel22
+==================================== ==================================================
+synthesis                            77,468 cells (synthesis report)
+timing repair                        78,480 cells, 1,849 hold buffers
+global route                         overflow 0, 557,353 um, setup -14.7 ps
+detailed route, 10 threads           21,018 / 3,094 / 2,383 / 54 / 2 / 1 / 1 / 0
+ECO repair                           98 cells, hold at FF -2.0 to +8.0 ps, worst slew
+                                     430.0 to 303.7 ps
+ECO route, first                     failed in round 6 of 6 (37, 8, 5, 4, 3, 2)
+ECO route, twelve rounds             passed in round 7 (37, 8, 5, 4, 3, 2, 0), setup
+                                     +9.8 ps, hold at FF +2.4 ps after it
+==================================== ==================================================
+
+The ECO route's first run failed with two corner-spacing markers left. One
+routed net met another held line end in each round, in lane 4 on M2 and then
+in the arm stage on M3, each time with a new partner, so neither the
+obstructions nor the rule for pairs that come back freed the held side. With
+twelve rounds allowed the stage repeated the first six rounds exactly and
+passed in the seventh.
+
+The sign-off ran from commit 59aa48a on that build (``signoff run`` with
+``--record``, and the project's checks with ``FLOW_BUILT=yes``), since that
+commit's RTL writes three reads of the word registers as multiplexers for
+Icarus Verilog, and a ``make`` from it would synthesize again. Its ``equiv``
+and ``rtl`` checks passed between that RTL and the run's netlists, and a
+synthesis of it alone gave 77,101 cells::
+
+    FAIL  clocks       14 of 16 items passed, 656 s
+            fail slew/func/TT: 71.756 ps (at most 60), u_arm/bus_s[8]$_SDFF_PP0_/CLK; 8 of 9607 pins over
+            fail slew/shift/TT: 71.756 ps (at most 60), u_arm/bus_s[8]$_SDFF_PP0_/CLK; 8 of 9607 pins over
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: bench_stream_cycles=192 bench_arm_latency_cycles=22 synth_cells=77462 die_area_um2=23098 core_area_um2=22096 cell_area_um2=11301 wire_length_um=4.0952e+05 power_mw=34.858 period_ns=1 setup_slack_ns=0.009763 hold_slack_ns=0.002366 timed_endpoints=40002 exceptions=20 excepted_endpoints=1716 max_delays_ns=11
+    SIGNOFF FAIL mmcs (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: slack (setup +9.8 ps at SS, hold +17.9, +15.4 and
++2.4 ps at SS, TT and FF), electrical (worst data slew 0.3037 ns at SS),
+routing, DRC and LVS clean, IR drop 0.72% on VDD and 2.23% on VSS, power
+34.86 mW (an estimate, see the integration notes, SRAM model), bench,
+coverage (100% lines, 99.46% branches), mutants (93.3% and 95%), gatesim,
+equiv and rtl. The project's checks all passed with their failing cases:
+check-floorplan, check-layout (fanout 16, SLVT 1.21%, utilization 61.31%),
+scan-shift (17 chains, 661 shift cycles), gate-latency (22 cycles) and
+xstate.
+
+The clock slew miss is on the gated clock of the next-arm bus register in
+the arm stage. The tree stage buffers clock pins over the limit on placement
+parasitics (it buffered two pins of that register at 75.1 ps at SS), and the
+ECO repair after routing repairs data slew only. Not run: a repair of the
+clock pins after routing, the hand-off views and the hand-off check.
