@@ -28,7 +28,8 @@ Arms                           6
 Submodules per arm             192              32 x ``L``
 Words per step                 192              ``L`` submodules per word
 Idle cycles per step           58               250 - 192, pipelines drain here
-State bank words used          96 of 128        two submodules per 64-bit word
+State bank words used          94 of 128        two submodules per 64-bit word,
+                                                words 0 and 1 in registers
 Arm latency                    22 cycles        limit 23, one cycle spare
 Reset to ready                 129 cycles       1 (synchronizer) + 128 (clear)
 ============================== ================ ==================================
@@ -201,7 +202,9 @@ copied into the active set, and all arms of that step use the active set. A
 terminal-voltage word registered at the port in an earlier cycle than the step
 strobe word belongs to that step. One registered in the same cycle as the
 strobe or later belongs to the following step. Arm numbers 6 and 7 are
-ignored. The pending and active sets reset to zero on core reset.
+ignored. The pending and active sets reset to zero on core reset, and the
+pending set takes every word registered from edge 2 after the release
+(section Clocks and resets), during the bank clear too.
 
 With no bubbles, arm 5's outputs leave at cycle 213 of a step, so the solver
 has the rest of that step (37 cycles) plus any idle time before the next
@@ -211,8 +214,8 @@ after that.
 Pipeline and latency
 --------------------
 
-Cycle 0 is the cycle in which the intake register holds the arm's last event
-word. The latency table gives the cycle at whose end each stage's result is
+Cycle 0 is the cycle that ends at the edge at which the intake register takes
+the arm's last event word. The latency table gives the cycle at whose end each stage's result is
 registered.
 
 ======================================================== ====== ============
@@ -255,17 +258,26 @@ Next-arm bus
 ~~~~~~~~~~~~
 
 Each lane keeps its own copy of the values of the arm it is processing and
-loads it from the next-arm bus when the first word of an arm reaches the
-stage that uses the value. ``s`` and ``kC`` are loaded at the end of cycle 1
-for the multipliers of cycle 2, ``i0`` at the end of cycle 3 for its addition
-in cycle 4, and ``q_full`` and ``charging`` at the end of cycle 6 for case
-select in cycle 7. The bus carries the table entry of the next arm to be
-loaded. It moves from arm k+1 to arm k+2 at the end of cycle 8 of the first
-word of arm k+1, after the last load, and after arm 5 it holds arm 0 of the
-next step through the idle gap. A strobe word makes the bus load arm 0 at the
-edge that registers it. The bus register has its own enable, apart from the
-arm stage's clock gate, and reloads the entry it shows when that entry is
-written.
+loads it when the first word of an arm reaches the stage that uses the value.
+``s`` and ``kC`` are loaded at the end of cycle 1 for the multipliers of
+cycle 2, ``i0`` at the end of cycle 3 for its addition in cycle 4, and
+``q_full`` and ``charging`` at the end of cycle 6 for case select in cycle 7.
+
+The next-arm bus carries the table entry of the next arm to be loaded, and
+the lanes take ``s`` and ``kC`` from it. At the same edge the arm stage copies
+the entry's ``i0``, ``q_full`` and ``charging`` into registers that move one
+place a cycle along with the first word, and the lanes take the later values
+from there. An arm's words therefore use one entry even when a strobe reloads
+the bus before their later loads. The bus and these registers have enables of
+their own and are clocked whenever they load.
+
+The bus moves from arm k+1 to arm k+2 at the end of cycle 8 of the first word
+of arm k+1, and after arm 5 it holds arm 0 of the next step through the idle
+gap. A strobe word makes the bus load arm 0 at the edge that registers it, and
+cancels the moves still due for the first words of the cut step. A table write
+to the arm that the bus shows reloads the bus at the next edge, unless that
+arm's first word has been taken by then. At one edge a strobe comes before a
+move, and a move before a reload.
 
 The arm table entry of a closing arm is written at the end of cycle 24, from
 the snapshot taken after the edge that registers ``ns_arm_valid``. The terminal
@@ -288,12 +300,32 @@ Bits   State
 31:28  zero
 ====== ==============================================
 
+Bank words 0 and 1 are held in registers in each lane instead, with the
+voltages only, and the SRAM's words 0 and 1 keep the zeros of the bank clear.
+
 The port alternates on a free-running phase, reads on even cycles and writes
 on odd cycles. An even event word reads its bank word at the next read phase,
 and both halves are written back together once the odd event's ``Vc_new`` is
 known. A read waits at most one cycle for its phase and a write at most one,
 so bubbles never make the two collide. Address, write enable and chip enable
 are registered in each lane beside its SRAM.
+
+An even word's read reaches the SRAM at the end of its cycle 5, or of cycle 6
+when cycle 5 is a write phase. A pair's write reaches it at the end of cycle 9
+or 10 of the odd word, whose update ends cycle 8. The next step's even word of
+bank word ``j`` follows that odd word by at least ``2j + 1`` words, so from
+``j = 2`` up its read comes after the write. Words 0 and 1 are nearer, and
+their registers are written at the end of each update's cycle 8.
+
+A step cut after an odd number of words leaves an even word without its
+partner. The lane finds it when the next step's first word reaches its update,
+moves it to an entry of its own, and writes its bank word back with the stored
+odd half at the first free write phase. An even word of the same bank word
+whose read comes before that write takes its voltage from the entry instead,
+and its own update then replaces the entry. A lone word of bank word 0 or 1
+goes to its register. The pair write of the next step's words 0 and 1 leaves
+the port free, so the entry is written or replaced before a later cut leaves
+another lone word.
 
 Clocks and resets
 -----------------
@@ -338,16 +370,19 @@ either domain see it. The two may overlap in any way.
 After ``rst_n`` is released the core clears all 128 words of every state bank,
 writing on every cycle with the phase suspended, which takes 128 cycles.
 Intake and the register acknowledge are held off until the clear ends. Edge 0
-is the first ``clk`` edge at which the second synchronizer stage sees ``rst_n``
-high. The core leaves reset at edge 1, the lanes register clear addresses 0 to
-127 at edges 2 to 129, and the block is ready from edge 129: the first event
-word or register access can be taken at edge 130. Status bit ``READY`` then
-reads one. Words presented before that are ignored, counted nowhere and set no
-status bit.
+is the first ``clk`` edge after ``rst_n`` rises, at which the first
+synchronizer stage takes the high level. The core leaves reset at edge 1, the
+lanes register clear addresses 0 to 127 at edges 2 to 129, and the block is
+ready from edge 129: the first event word or register access can be taken at
+edge 130. Status bit ``READY`` then reads one. Event words presented before
+that are ignored, counted nowhere and set no status bit.
 
-Because the assertion of a reset is synchronized too, a reset takes effect two
-edges of its domain's clock after the pin falls. A register access that the
-core completed before that can still raise ``reg_ack`` up to two ``cfg_clk``
+Because the assertion of a reset is synchronized too, a reset acts at the
+third edge of each clock after the pin falls. At the first two edges the block
+registers as usual, the outputs (``vi_vcap``, ``ns_arm_*``, ``reg_ack``,
+``reg_rdata``) included, and the outputs that the reset clears take their reset
+values at the third. A register access that the core completed before that
+can still raise ``reg_ack`` up to two ``cfg_clk``
 cycles after ``rst_n`` or ``cfg_rst_n`` falls, with correct read data, and
 ``reg_ack`` then falls with the reset. A transfer whose acknowledge a reset
 cancels is taken again, and carried out again, if the host still holds
@@ -359,45 +394,34 @@ interrupted.
 Error cases
 -----------
 
-=============================== ================================================
-Case                            Behaviour
-=============================== ================================================
-bubble                          no effect, the word order is kept
-step strobe early               a word with ``vi_step`` when the previous step
-                                has fewer than 192 words restarts the step at
-                                word 0 and sets ``STEP_EARLY``. The cut arm
-                                never closes and its table entry is kept. Its
-                                words already taken are processed and written
-                                back with the values the lanes loaded.
-step strobe missing or late     a valid word without ``vi_step`` after word 191,
-                                or before the first strobe after reset, is
-                                dropped and sets ``STEP_LATE``
-more than 192 words             as a missing strobe
-fewer than 192 words            as an early strobe, at the next strobe
-``t_a > t_b``                   timestamps exchanged, sets ``ORDER``
-``Vc_new`` saturated            written saturated, sets ``VC_SAT``
-``i_next`` or ``di`` saturated  sent saturated, sets ``ARM_SAT``
-=============================== ================================================
+========================================= ================================================
+Case                                      Behaviour
+========================================= ================================================
+bubble                                    no effect, the word order is kept
+step strobe early                         a word with ``vi_step`` when the previous step
+                                          has fewer than 192 words restarts the step at
+                                          word 0 and sets ``STEP_EARLY``. The cut arm
+                                          never closes and its table entry is kept. Its
+                                          words already taken are processed with their
+                                          own arm's values and written back. The first
+                                          strobe after a core reset is not early and
+                                          sets no ``STEP_EARLY``.
+step strobe missing or late               a valid word without ``vi_step`` after word 191,
+                                          or before the first strobe after reset, is
+                                          dropped and sets ``STEP_LATE`` and no other bit
+more than 192 words                       as a missing strobe
+fewer than 192 words                      as an early strobe, at the next strobe
+a word of code 01 or 10 had ``t_a > t_b`` timestamps exchanged, sets ``ORDER``
+``Vc_new`` saturated                      written saturated, sets ``VC_SAT``
+``i_next`` or ``di`` saturated            sent saturated, sets ``ARM_SAT``
+========================================= ================================================
 
 The status bits are sticky and cleared by writing one (mmcs interface
 specification, Registers).
 
-A step cut after an odd number of words leaves an even word without its
-partner. Its bank word is written back with the stored odd half, at the first
-free write phase. The cases below are outside the exact behaviour of the
-block. They only arise after an early strobe, and only the submodules named
-are affected.
-
-* An early strobe less than 8 words after the first word of the cut arm can
-  give the cut arm's remaining words the values of arm 0. The cut arm never
-  closes.
-* An early strobe less than 25 cycles after arm 0's last word registered
-  starts the new step's arm 0 on the table entry from before that close.
-* A step of exactly 4 or 5 words followed at once by the next strobe can give
-  the next step's submodules 2 and 3 of each lane their voltages from before
-  the short step.
-* Two cuts after an odd word count in a row with no bubble, the second shorter
-  than the first, can lose the first cut's lone write-back.
+One case is outside the exact behaviour of the block. An early strobe less
+than 25 cycles after arm 0's last word registered starts the new step's arm 0
+on the table entry from before that close.
 
 Floorplan
 ---------
@@ -431,8 +455,11 @@ the summer and arm-current predictor, and 4,000 in intake, sequencing and the
 register port. The synthesized block has 76,331 standard cells, and the
 placement after timing repair 83,934. The RTL of release 1.1 (findings S1 and
 S2 removed, SRAM bank gates added) synthesizes to 75,954 cells, 76,680 after
-timing repair (release run rel11e); the table below stays that of release
-1.0. The planned size of each unit is its
+timing repair (release run rel11e). With the short-step repair (record
+*Short steps after an early strobe*) the RTL on ``main`` synthesizes to 77,101
+cells; run ``rel22`` built the same logic, written with a variable index into
+the word registers, and had 77,468 cells after synthesis and 78,480 after
+timing repair. The table below stays that of release 1.0. The planned size of each unit is its
 synthesized count below, with nothing added or taken out. ``LANES`` stays 6,
 because the six state banks (one per lane, held by the locked limits on SRAM
 area) fix it, and the count stays under the cell ceiling of 100,000.
