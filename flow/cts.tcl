@@ -223,16 +223,16 @@ foreach inst [$block getInsts] {
 set pin_buffer [[ord::get_db] findMaster $::env(CLOCK_PIN_BUFFER)]
 set slow_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max_rise] > $::env(CLOCK_PIN_SLEW)} {
-    lappend slow_pins $pin
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $::env(CLOCK_PIN_SLEW)} {
+    lappend slow_pins $pin $slew
   }
 }
 set index 0
-foreach pin $slow_pins {
+foreach {pin slew} $slow_pins {
   set iterm [sta::sta_to_db_pin $pin]
   set source [$iterm getNet]
   if {$source eq "NULL" || [$source getSigType] ne "CLOCK"} continue
-  set slew [get_property $pin slew_max_rise]
   set buffer [odb::dbInst_create $block $pin_buffer "clock_pin_buffer_$index"]
   set buffered [odb::dbNet_create $block "clock_pin_buffered_$index"]
   $buffered setSigType CLOCK

@@ -41,8 +41,12 @@ export SRAM_CLOCK_DELAY_MAX = 10
 # lead of each SRAM's clock over the flops beside it at the fast corner, ps
 export SRAM_CLOCK_LEAD = 55
 # A clock pin slower than this at the slow corner on placement parasitics gets a buffer of its
-# own, ps. Release 1.0's worst pin read 83.7 ps there and 53.0 ps at TT in sign-off.
-export CLOCK_PIN_SLEW = 75
+# own, ps. In run rel22 this estimate came within 2% of the slow corner on sign-off's
+# extraction at the median, and at most 9 ps above it for any pin; the typical corner,
+# where the limit of 60 ps applies, read 0.95 times the slow one at the worst pin (75.3 ps
+# SS, 71.8 ps TT). At 75 ps, 8 pins of the next-arm bus register, at 67.6 to 75.3 ps SS,
+# went unbuffered and failed at TT. Every pin at 50 ps or less there stayed under 50 ps SS.
+export CLOCK_PIN_SLEW = 50
 export CLOCK_PIN_BUFFER = BUFx4_ASAP7_75t_L
 
 # timing repair
