@@ -23,7 +23,7 @@ COMMON := flow/config.mk flow/setup.tcl $(SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan tapcell pdn scan_swap global_place clone_broadcast scan_stitch place
-.PHONY: cts repair_timing global_route detail_route eco_repair eco final
+.PHONY: cts repair_timing global_route detail_route eco_repair eco eco_swap final
 .PHONY: check-floorplan test-check-floorplan clean FORCE
 all: place
 
@@ -42,6 +42,7 @@ global_route: $(BUILD)/12_global_route.odb
 detail_route: $(BUILD)/13_detail_route.odb
 eco_repair: $(BUILD)/13_eco_repair.odb
 eco: $(BUILD)/13_eco.odb
+eco_swap: $(BUILD)/13_eco_swap.odb
 final: $(BUILD)/14_final.odb
 
 # Threads of each stage, fixed whatever NUM_CORES says, since placement, repair and above
@@ -49,7 +50,7 @@ final: $(BUILD)/14_final.odb
 # run from a clean checkout repeats it. A stage's key holds its count.
 STAGE_THREADS := 01_synth:8 02_floorplan:8 03_tapcell:8 04_pdn:8 05_scan_swap:8 06_global_place:8 \
 	07_clone_broadcast:8 08_scan_stitch:8 09_detail_place:8 10_cts:8 11_repair_timing:4 12_global_route:4 \
-	13_detail_route:10 13_eco_repair:4 13_eco:4 14_final:10
+	13_detail_route:10 13_eco_repair:4 13_eco:4 13_eco_swap:4 14_final:10
 stage_threads = $(or $(patsubst $(1):%,%,$(filter $(1):%,$(STAGE_THREADS))),$(error no thread count for stage $(1)))
 
 # A stage reruns when the hash of its inputs changes. Each key file is rewritten only when
@@ -125,7 +126,8 @@ $(BUILD)/13_eco.odb: $(BUILD)/13_eco.key
 		test -f $(BUILD)/13_eco_retry.odb || exit 1; \
 	done; exit 1
 
-$(eval $(call layout_stage,13_eco.odb,14_final,final))
+$(eval $(call layout_stage,13_eco.odb,13_eco_swap,eco_swap,flow/eco_timing.tcl flow/extract.tcl))
+$(eval $(call layout_stage,13_eco_swap.odb,14_final,final))
 
 # GDS
 # KLayout reads the LEFs relative to the DEF's folder, so its technology file is written

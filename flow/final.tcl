@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage 13_eco
+open_stage 13_eco_swap
 
 # filler
 filler_placement $::env(FILL_CELLS)

@@ -87,6 +87,14 @@ export ECO_ROUTE_ROUNDS = 12
 # Margin of the ECO's electrical repair under the slew limit, percent. Release 1.0 stopped at
 # the limit and signed off with 319.4 ps against 320 ps at u_arm/_13919_/B.
 export ECO_SLEW_MARGIN = 5
+# rounds of the threshold-voltage swap after the ECO route (eco_swap.tcl); each round swaps
+# one cell on each path under SETUP_MARGIN
+export ECO_SWAP_ROUNDS = 10
+# The swap stage holds each port register's clock within this of its clock's mean at SS, ps;
+# sign-off's limit is 50 ps, and in run rel24 sign-off read the two registers over it 2 ps
+# later than the stage. The late derate of the constraints is taken off the arrivals.
+export PORT_SKEW_TARGET = 42
+export CLOCK_LATE_DERATE = 1.05
 # side of the windows in which the rule check after each round of the ECO's route runs, um
 export ECO_CHECK_TILE = 20
 # half side of the window in which the rule check repeats each marker at a routed net, um
