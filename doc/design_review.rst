@@ -285,15 +285,18 @@ does about them:
        A violation now frees only the nets that the round routed and keeps
        a routing obstruction on its marker in later rounds, markers are
        repeated in a centred window before they count, and the stage allows
-       six rounds. On release 1.0's block the route passed in round 4 of 6
+       twelve rounds (six before run rel22). On release 1.0's block the route passed in round 4 of 6
        (25, 3, 1, 0), as many rounds as before; on rel11b's block, where
        freeing both nets failed, the rounds went from 25 to 10 before the
-       last change (record eco-rules). Open: release run rel11e failed in
-       round 6 of 6 (39, 11, 3, 2, 1, 1) on a pair whose held net the rule
-       never frees (record release-1.1). The route now frees such a pair
-       whole; on a copy of rel11e's block it passed in round 5 of 6 (run
-       eco-pairs), with no release run yet.
-     - Runs eco-keep10 and eco-keep, record eco-rules, record release-1.1
+       last change (record eco-rules). Release run rel11e failed in round 6
+       of 6 (39, 11, 3, 2, 1, 1) on a pair whose held net the rule never
+       freed (record release-1.1); the route now frees such a pair whole,
+       and on a copy of rel11e's block it passed in round 5 of 6 (run
+       eco-pairs). Run rel22 failed in round 6 of 6 and passed in round 7
+       once twelve rounds were allowed; run rel24 passed in round 6 of 12
+       (28, 14, 7, 1, 1, 0; record short-steps).
+     - Runs eco-keep10, eco-keep and rel24, records eco-rules, release-1.1
+       and short-steps
    * - V5
      - A new user's ``make signoff`` of 5a1c64d took 5 h 45 min on another
        machine, far beyond the detailed route's 64.7 minutes in the record.

@@ -11,12 +11,13 @@ release 1.0 (commit 01e9a1c, tag ``v1.0``, run ``release``, record
 database that the hand-off views are built from.
 
 Release 1.0 is signed off: ``signoff run`` gave SIGNOFF PASS in both modes.
-The block on ``main``, with the repair of the short-step faults, is not
-signed off: on run ``rel22`` every sign-off check passed but the clock slew
-at 8 clock pins (record *Short steps after an early strobe*), and no hand-off
-views were built from it, so every figure here stays that of release 1.0.
-Its workload power estimate was 34.86 mW and its drop 0.72% on VDD and 2.23%
-on VSS.
+The block on ``main``, with the repair of the short-step faults, is signed
+off too, on run ``rel24`` (record *Short steps after an early strobe*), and
+its hand-off views read back clean, but no release has been cut from it, so
+the figures here stay those of release 1.0 unless a run is named. On run
+``rel24`` the workload power estimate was 34.93 mW, the drop 0.72% on VDD
+and 1.87% on VSS, the port-register skew 45.1 ps at SS, and the scan chains
+15 of 597 flops, one of 588 (chain 15, which does not invert) and one of 53.
 The chip-level points that are not yet specified are listed under Open
 items at the end of this document.
 

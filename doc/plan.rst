@@ -457,9 +457,7 @@ placement after timing repair 83,934. The RTL of release 1.1 (findings S1 and
 S2 removed, SRAM bank gates added) synthesizes to 75,954 cells, 76,680 after
 timing repair (release run rel11e). With the short-step repair (record
 *Short steps after an early strobe*) the RTL on ``main`` synthesizes to 77,101
-cells; run ``rel22`` built the same logic, written with a variable index into
-the word registers, and had 77,468 cells after synthesis and 78,480 after
-timing repair. The table below stays that of release 1.0. The planned size of each unit is its
+cells, and run ``rel24`` placed 78,500 in its final block. The table below stays that of release 1.0. The planned size of each unit is its
 synthesized count below, with nothing added or taken out. ``LANES`` stays 6,
 because the six state banks (one per lane, held by the locked limits on SRAM
 area) fix it, and the count stays under the cell ceiling of 100,000.

@@ -55,6 +55,7 @@ eco-keep10     ECO route (32)      +7.8       0        +6.5     --       0 (32) 
 rel11e         ECO route (33)      +8.1       0        +8.0     0        1 (33)               --                  1,936      77,078 (33)
 eco-pairs      ECO route (34)      +6.0       0        +7.5     --       0 (34)               --                  --         77,078 (34)
 rel22          GDS (35)            +9.8       0        +2.4     0        0 / 0 (10)           11,301 + 2,167 (10) 1,916+61   78,867 (35)
+rel24          GDS (36)            +5.4       0        +7.9     0        0 / 0 (10)           11,286 + 2,167 (10) 1,820+83   78,500 (36)
 ============== =================== ========== ======== ======== ======== ==================== =================== ========== ===========
 
 (1) Synthesized netlist, no wires, no scan flops. (2) From the synthesis
@@ -135,7 +136,12 @@ clean clone to the ECO repair, the ECO route again with twelve rounds
 59aa48a on that build: SIGNOFF FAIL on ``clocks`` alone (clock slew 71.8 ps
 at TT on 8 pins); hold buffers of repair and global route (1,849 and 67)
 and of the ECO; cells placed, from
-the sign-off's goals (record short-steps).
+the sign-off's goals (record short-steps). (36) One ``make`` of a clean
+clone of ``main`` from commit e247bcd (clock pins over 50 ps at SS buffered
+in the tree stage) through the GDS, the swap stage of commit 798b26d on that
+build, and the sign-off of commit 471429f: SIGNOFF PASS; slack from the
+sign-off; hold buffers of repair and global route (1,721 and 99) and of the
+ECO; cells placed, from the sign-off's goals (record short-steps).
 
 Run ``dry`` is an unrouted copy of the global route of flow3, taken through
 fill, GDS and parts of the sign-off run while flow3 was being routed.

@@ -166,3 +166,95 @@ the arm stage. The tree stage buffers clock pins over the limit on placement
 parasitics (it buffered two pins of that register at 75.1 ps at SS), and the
 ECO repair after routing repairs data slew only. Not run: a repair of the
 clock pins after routing, the hand-off views and the hand-off check.
+
+Clock pin slew
+~~~~~~~~~~~~~~
+
+On run ``rel22``'s database, the tree stage's estimate of each clock pin's
+slew at SS on placement parasitics was compared with the sign-off's SS
+extraction of the final block (9,800 clock pins of registers, gates and
+SRAMs): the two agree within 2% at the median, and the largest rise of any
+pin is 9 ps. At the worst pin the sign-off's TT slew was 0.95 times its SS
+slew (75.3 ps SS, 71.8 ps TT). The 8 pins that failed read 67.6 to 75.3 ps
+at SS before routing, under the stage's threshold of 75 ps. Commit e247bcd
+lowers the threshold to 50 ps: on ``rel22``'s figures no pin at 50 ps or
+less before routing came above 50 ps at SS after it.
+
+Run rel24
+~~~~~~~~~
+
+Run ``rel24`` is one ``make signoff RUN=release SIGNOFF_ARGS=--record`` of a
+clean clone of ``main`` at commit e247bcd, started at 17:28.
+
+==================================== ==================================================
+Stage                                rel24
+==================================== ==================================================
+synthesis                            77,101 cells (synthesis report), 4 minutes
+clock tree                           24 clock pins buffered, 50.2 to 111.5 ps at SS
+timing repair                        1,721 hold buffers; setup 0, hold at FF +7.7 ps
+global route                         overflow 0, 555,433 um, setup -4.6 ps, 99 hold
+                                     buffers
+detailed route, 10 threads           20,602 / 3,011 / 2,103 / 44 / 7 / 4 / 4 / 0
+                                     (66 minutes)
+ECO repair                           106 cells (83 HB4xp67), setup -4.7 to +7.9 ps
+                                     (changed nets estimated), hold at FF +1.2 to
+                                     +8.0 ps, worst slew 336.7 to 303.5 ps
+ECO route                            passed in round 6 of 12 (28, 14, 7, 1, 1, 0),
+                                     61 minutes; setup -5.9 ps, hold at FF +7.9 ps
+threshold-voltage swap (798b26d)     17 cells to SLVT, 7 of them clock buffers; setup
+                                     -5.9 to +5.4 ps, latest port register 56.6 to
+                                     40.5 ps after the mean, hold at SS 22.9 to
+                                     15.1 ps, at FF 7.9 ps
+==================================== ==================================================
+
+Its first sign-off (commit e247bcd) passed the clock slew, whose worst pin
+read 43.3 ps at TT, and failed on two other items. Setup at SS was -5.9 ps
+at ``u_arm/full_sum_23[19]``, the sum of the arm stage, after it had read
++7.9 ps with the changed nets estimated in the ECO repair: no cell of the
+path had changed, and nets on it that the ECO route made again came out
+slower than estimated. The port-register skew at SS was 58.7 ps at lane 2's
+``order_event`` against 50 ps, with lane 1's the other one over: both hang
+on one leaf that spans lanes 1 and 2, behind a clock pin buffer of their
+own that adds about 44 ps at SS.
+
+Commit 798b26d adds the stage ``13_eco_swap`` after the ECO route, which
+changes cell masters only, to SLVT twins of the same outline and pins. Its
+estimate of the port-register skew (arrivals at SS without the late derate)
+read 56.6 ps where the sign-off read 58.7. It swapped both registers' pin
+buffers and the leaf buffer above them (7 clock buffers in all, with those
+of the other registers later than 42 ps), then 10 cells in two rounds on the
+paths under the setup margin of 5 ps. Run by hand on ``rel24``'s database
+with a target of 40 ps and a rule that no hold figure may fall, the stage
+failed as it should: lane 2's ``order_event`` stayed at 40.5 ps, and hold at
+SS fell from 22.9 to 15.1 ps. The stage now fails only when hold falls under
+the hold margin of 8 ps, or under its value before where that was less.
+
+The checkout moved to commit 798b26d and ``make signoff`` ran the swap, the
+final stage, the GDS and the sign-off (SIGNOFF FAIL: every check passed,
+but ``clocks`` asked for its pending row to be removed, as nothing failed
+under it). It then moved to commit 471429f, which empties
+``signoff/pending``; no stage input changed, and ``make signoff`` ran only
+the sign-off and the project's checks::
+
+    PASS  slack        36 of 36 items passed, 384 s
+    PASS  clocks       16 of 16 items passed, 750 s
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: bench_stream_cycles=192 bench_arm_latency_cycles=22 synth_cells=77095 die_area_um2=23098 core_area_um2=22096 cell_area_um2=11286 wire_length_um=4.0879e+05 power_mw=34.929 period_ns=1 setup_slack_ns=0.005412 hold_slack_ns=0.007923 timed_endpoints=39990 exceptions=20 excepted_endpoints=1716 max_delays_ns=11
+    SIGNOFF PASS mmcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures: setup +5.4 ps at SS; hold +15.1, +10.6 and +7.9 ps at SS, TT
+and FF; clock slew 43.3 ps at TT; port-register skew 45.1 ps at SS (an
+early register, ``u_arm/active[4][18]``) and 37.0 ps at TT; worst data slew
+0.3035 ns at SS; routing, DRC (stock rules only) and LVS clean; IR drop
+0.72% on VDD and 1.87% on VSS; power 34.93 mW (an estimate, see the
+integration notes, SRAM model); 78,500 placed cells; bench 16 of 16, coverage
+100% lines and 99.46% branches, mutants 93.3% and 95% (the same three
+survivors). The project's checks all passed with their failing cases:
+check-floorplan, check-layout (fanout 16, 0 of 843 broadcast flops over;
+SLVT 0.39%; utilization 61.24%), scan-shift (15 chains of 597 flops, one of
+588 and one of 53; 661 shift cycles), gate-latency (22 cycles) and xstate.
+
+``make handoff handoff-check`` on that build (16 minutes) gave HANDOFF CHECK
+PASS on every item, and ``make test-handoff-check`` failed on each broken
+view as it must. Not done on ``rel24``: a rebuild from a second clean clone
+to compare the databases byte for byte.
